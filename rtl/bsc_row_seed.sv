@@ -21,11 +21,24 @@ module bsc_row_seed #(
     for (genvar beam = 0; beam < BEAMS_PER_PASS; beam++) begin : g_beam
 
         logic [23:0] increment;
-        logic [23:0] first_seed;
+        logic [23:0] step;
+        logic [23:0] next_value;
         logic [23:0] value;
 
         assign increment = row_inc[24*beam +: 24];
-        assign first_seed = increment * 24'(LANE);
+        assign step = {increment[21:0], 2'b00};
+
+        if (LANE == 3) begin : g_through_step
+            // Lane 3 starts at -row_inc and takes its first step at once,
+            // since 3 * row_inc would need an adder of its own on the long
+            // path from the refresh control. The +1 of the negation is the
+            // step adder's carry in.
+            logic [23:0] base;
+            assign base = first_row ? ~increment : value;
+            assign next_value = base + step + 24'(first_row);
+        end else begin : g_direct
+            assign next_value = first_row ? increment * 24'(LANE) : value + step;
+        end
 
         // The low seed bits of lanes 1 and 2 follow the same logic, and the
         // keep holds them apart so that each lane's seeds stay beside its tile.
@@ -33,10 +46,8 @@ module bsc_row_seed #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 value <= '0;
-            end else if (row_start && first_row) begin
-                value <= first_seed;
             end else if (row_start) begin
-                value <= value + {increment[21:0], 2'b00};
+                value <= next_value;
             end
         end
 
