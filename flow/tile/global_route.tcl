@@ -22,10 +22,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Metal5, and next to the west edge it also takes the inputs, whose Metal3
 # pins fill that edge at 0.84 um. Metal2 at 0.65 and Metal3 at 0.15
 # overflowed there by one or two tracks in 17 cells of the router's
-# grid, and 0.55 and 0.05 route clean.
+# grid, and 0.55 and 0.05 routed clean at 55.5% utilization. At 57.5%,
+# Metal3 at 0.05 overflowed by 5 beside the west pins and in the middle
+# of the second slot, so Metal3 gets no adjustment.
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.15
 
 # Route
@@ -41,10 +43,13 @@ estimate_parasitics -global_routing
 report_stage $build/reports 6_3_grt_route
 
 # Timing repair
-# Repaired cells are legalized and only their nets routed again.
+# Repaired cells are legalized and only their nets routed again. Setup is
+# repaired to a margin of 0.3 ns. At 57% utilization the scan enable and
+# reset trees, strings of small buffers with 200 fF loads, read 0.13 ns
+# here and -0.16 ns at sign-off after detailed routing, with 0.1 ns asked.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.04 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion_repair.rpt
