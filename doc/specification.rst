@@ -446,11 +446,22 @@ synthesis figures replace these estimates and are kept in the run records.
 The first synthesis came in well under both ends: 5,540 cells
 (83,836 um2, 778 flip-flops) a tile and 11,753 cells (254,143 um2, 3,576
 flip-flops) of the top's own. That changes which dimension binds. The tile
-core at 58% is only 190,000 um2, so the height is set by the SRAM block
-(886 um with its two 60 um channels) and the south strip under it, not by
-the tiles. We therefore make the tiles as tall as that height allows and no
-taller, since at 2.5:1 every extra micron of height adds 2.5 um of width that
-only the spine would take.
+core at 58% is only about 184,000 um2, so the height is set by the SRAM
+block and the south strip under it, not by the tiles. We therefore make the
+tiles as tall as that height allows and no taller, since at 2.5:1 every
+extra micron of height adds 2.5 um of width that only the spine would take.
+
+The first global route of the top then showed where the tracks run short,
+and three sizes changed. The gap between the SRAM columns is a 60 um
+chimney, because about 190 nets join the south strip and the two SRAM
+channels (the write bus to all eight halves, the read address and step
+control, and the reset, clock and scan nets). With a 20 um gap the router
+left about 3,700 edges of overflow on wires sent straight across the
+SRAMs. Each SRAM channel has 30% more rows than its cells need, because it
+also carries both lanes' 64-bit buses past the pin fields of the east
+SRAMs, where a 16-row channel overflowed by up to 5 of 23 tracks. The tile
+takes the 13% growth measured on its first route, which makes it 27 um
+narrower and gives that width to the spine.
 
 .. list-table::
    :header-rows: 1
@@ -459,27 +470,28 @@ only the spine would take.
    * - figure
      - as built
    * - tile core (64 rows, 8 a code slot)
-     - 787.68 x 241.92 um
+     - 760.80 x 241.92 um
    * - tile outline
-     - 797.28 x 249.48 um
+     - 770.40 x 249.48 um
    * - tile stack, with 22.68 um channels (6 rows)
      - 4 x 249.48 + 3 x 22.68 = 1,065.96 um
-   * - SRAM block
-     - 1,589.12 x 886.32 um
+   * - SRAM block (60 um chimney, 75.60 um channels)
+     - 1,628.96 x 916.56 um
    * - south strip
-     - 1,065.96 - 886.32 = 179.64 um
-   * - spine (needs 180.5 um)
-     - 235.36 um
+     - 1,065.96 - 916.56 = 149.40 um
+   * - spine (needs 167 um)
+     - 222.40 um
    * - aligner column
      - 61.92 um
    * - die at 2.5:1
      - 2,702.88 x 1,081.08 um
    * - top utilization at placement
-     - 327,500 um2 over 864,300 um2, 37.9%
+     - 320,500 um2 over 891,100 um2, 36.0%
 
-Even the narrowest die that holds these blocks at this height would leave the
-top near 43%, so 52% stays out of reach while the SRAM block keeps its size,
-and the figure is listed pending.
+Even the narrowest core that holds these blocks at this height (1,628.96 +
+167 + 770.40 + 61.92 = 2,628 um wide) would leave 832,000 um2 beside the
+macros and put the top at about 39%, so 52% stays out of reach while the
+SRAM block keeps its size, and the figure is listed pending.
 
 
 Power grid

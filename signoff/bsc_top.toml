@@ -28,6 +28,7 @@ name = "bsc_tile"
 lef = "build/tile/views/bsc_tile.lef"
 gds = "build/tile/6_final.gds"
 lib = { slow = "build/tile/views/bsc_tile_slow.lib", typical = "build/tile/views/bsc_tile_typ.lib", fast = "build/tile/views/bsc_tile_fast.lib" }
+report = "build/tile/signoff/report.json"
 
 # Scan
 [[inserted]]

@@ -7,7 +7,7 @@ read_db $build/4_1_stitch.odb
 read_top_corners
 read_sdc constraints/bsc_top_func.sdc
 read_corner_rc $platform/setRC.tcl {slow 1.12 fast 0.88}
-set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set db [ord::get_db]

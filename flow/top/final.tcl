@@ -3,7 +3,7 @@
 source flow/top/load.tcl
 source flow/common/reports.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 read_top_corners
 set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc
@@ -34,14 +34,13 @@ write_verilog -remove_cells $fillers $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 file delete bsc_top.totCap
-file mkdir $build/objects
-write_spef $build/objects/6_final_typ.spef
+write_spef $build/6_final_typ.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/objects/6_final_slow.spef
+write_spef $build/6_final_slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $build/objects/6_final_fast.spef
+write_spef $build/6_final_fast.spef
 
 # Reports
-read_spef -corner slow $build/objects/6_final_slow.spef
-read_spef -corner fast $build/objects/6_final_fast.spef
+read_spef -corner slow $build/6_final_slow.spef
+read_spef -corner fast $build/6_final_fast.spef
 report_stage $build/reports 6_final

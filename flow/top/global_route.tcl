@@ -12,34 +12,29 @@ read_corner_rc $platform/setRC.tcl {slow 1.12 fast 0.88}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Layers
-# The top routes on Metal1 to Metal5, and its grid lays Metal5 over every
-# rail besides TopMetal1 and TopMetal2. Every layer gets an adjustment of
-# 0.05. At 0.3, 0.5, 0.2, 0.15 and 0.15 on Metal1 to Metal5 the router
-# left 2,467 of overflow after 30 passes, much of it on nets sent across
-# the SRAM rows and over tile 3, and the detailed router on those guides
-# had done a fifth of its first pass after 12 minutes. At 0.05 the same
-# database left 31.
-set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer 0.05
-}
-
-# The tree builder's double-spaced rule on the clock roots is taken off,
-# since the router dropped it for congestion anyway (GRT-0273).
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
+# Signals run on Metal2 to Metal5 and Metal1 serves only the pins and
+# rails, as in the tile. Metal2 is kept lighter for pin access and Metal5
+# loses a third of its tracks to the rails of the grid anyway. With Metal1
+# open to signals and 0.05 on every layer, this stage had left 31 of
+# overflow, but the detailed router stood at 14,772 violations after 17
+# minutes, because the guides counted tracks that the pins and rails take.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 
 # Route
-# What overflow is left after 30 passes is counted here and left to
-# the detailed router, which sees the real detours.
+# Overflow is counted, and the stage stops on more than a few edges, since
+# the detailed router cannot make good what these guides lack. A single
+# edge can be left where a router cell straddles an SRAM's edge and counts
+# no track on a layer that the SRAM blocks, and the detailed router, which
+# fails the route stage on any violation, takes such a wire round it.
+set block [ord::get_db_block]
 file mkdir $build/reports
 set congestion_file $build/reports/5_1_congestion.rpt
 file delete -force $congestion_file
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_file -verbose
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion_file -verbose
 set overflow 0
 if {[file exists $congestion_file]} {
     set file [open $congestion_file]
@@ -49,11 +44,55 @@ if {[file exists $congestion_file]} {
     close $file
 }
 puts "top: global route overflow $overflow"
+if {$overflow > 5} {
+    write_db $build/5_1_grt_failed.odb
+    error "global route: $overflow of overflow, see $congestion_file"
+}
 
-# Antennas and timing
-# Both are left to the detailed route stage in this run. With the overflow
-# above, the first antenna pass alone rerouted 1,297 nets for over five
-# minutes without an end, and repair here would reroute them again.
+# Antennas
+# The diodes go in before the first estimate: estimate_parasitics stops
+# with EST-0104 when repair_antennas ran between two estimates.
+# The few edges of overflow left above are allowed here and in the
+# incremental route after repair, which otherwise stop at once (GRT-0232).
+repair_antennas sg13g2_antennanp -iterations 3 -allow_congestion
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage $build/reports 5_1_grt_route
+
+# Timing repair
+# Repaired cells are legalized and only their nets routed again. scan_en
+# is free for design rules and hold and held for setup, as in the clock
+# tree stage. Every global_route call sets the router's congestion flag
+# afresh, and the repairs' own reroutes keep the one set at the start.
+global_route -start_incremental -allow_congestion
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 [get_ports scan_en]
+# repair_design puts its wire buffers on the straight line of a long net,
+# which can run over an SRAM or a tile, farther from a free site than the
+# default reach (DPL-0036 on ten of them).
+detailed_placement -max_displacement {2000 400}
+set repair_file $build/reports/5_1_congestion_repair.rpt
+file delete -force $repair_file
+global_route -end_incremental -allow_congestion -congestion_report_file $repair_file
+set overflow 0
+if {[file exists $repair_file]} {
+    set file [open $repair_file]
+    foreach {- amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+        incr overflow $amount
+    }
+    close $file
+}
+puts "top: global route overflow after repair $overflow"
+if {$overflow > 5} {
+    write_db $build/5_1_grt_failed.odb
+    error "global route after repair: $overflow of overflow, see $repair_file"
+}
+check_placement -verbose
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 connect_supplies
 

@@ -56,6 +56,29 @@ puts [format "top: widest TopMetal2 shape %.2f um" [expr {$widest / 1000.0}]]
 if {$widest > 5000} {
     error "a TopMetal2 shape is wider than 5 um"
 }
+# Routing blockages over the SRAMs
+# The SRAM's abstract draws its Metal2 to Metal4 shapes one by one, and the
+# global router sent a few thousand wires through the gaps between them,
+# which the detailed router could not finish. Each SRAM is blocked whole on
+# those layers, except a strip of 1 um along its pin edge, so only Metal5
+# crosses it. The grid is built first, since pdngen leaves out vias that
+# meet a blockage.
+set tech [[ord::get_db] getTech]
+set pin_clearance [ord::microns_to_dbu 1.0]
+foreach inst [instances_of $sram] {
+    set box [$inst getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$inst getOrient] eq "MX"} {
+        set y1 [expr {$y1 - $pin_clearance}]
+    } else {
+        set y0 [expr {$y0 + $pin_clearance}]
+    }
+    foreach layer {Metal2 Metal3 Metal4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+    }
+}
+puts "top: [llength [instances_of $sram]] SRAMs blocked on Metal2 to Metal4"
 write_db $build/3_2_pdn.odb
 
 # Global placement
@@ -66,31 +89,39 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # and the tiles, which they cannot. Some groups are therefore guided: each
 # lane's row seeds and lane bus registers into the spine beside their tile,
 # and the decoder and taper table, whose outputs go up the spine, to the
-# east end of the south strip. A group's first global placement is
-# mapped into its box, which keeps its order, and held there while a second
-# pass places the rest around it. Regions are not used, since global
-# placement diverged with them here (GPL-0305) and detailed placement then
-# found no room for other cells that had landed inside them.
+# east end of the south strip. A group keeps the order of its first global
+# placement but is spread evenly over its box: its cells are cut by x into
+# columns of equal count, and each column is spread over the box's height
+# by y. Mapping the first placement's outline into the box kept its shape,
+# a dense wedge against each tile's pins, and the global router overflowed
+# there. The group is held while a second pass places the rest around it.
+# Regions are not used, since global placement diverged with them here
+# (GPL-0305) and detailed placement then found no room for other cells
+# that had landed inside them.
 set guided {}
 proc guide_into {name members x0 y0 x1 y1} {
     global guided
-    set xs {}
-    set ys {}
-    foreach inst $members {
-        lappend xs [expr {[lindex [$inst getLocation] 0] / 1000.0}]
-        lappend ys [expr {[lindex [$inst getLocation] 1] / 1000.0}]
+    set width [expr {$x1 - $x0 - 20.0}]
+    set height [expr {$y1 - $y0 - 4.0}]
+    set count [llength $members]
+    set columns [expr {max(1, round(sqrt($count * $width / $height)))}]
+    set per_column [expr {int(ceil(double($count) / $columns))}]
+
+    set by_x [lsort -real -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]}]]
+    for {set column 0} {$column < $columns} {incr column} {
+        set part [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+        set x [expr {$x0 + $width * ($column + 0.5) / $columns}]
+        set rank 0
+        foreach entry [lsort -real -index 2 $part] {
+            set inst [lindex $entry 0]
+            set y [expr {$y0 + $height * ($rank + 0.5) / [llength $part]}]
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $inst setPlacementStatus FIRM
+            lappend guided $inst
+            incr rank
+        }
     }
-    set from_x0 [tcl::mathfunc::min {*}$xs]
-    set from_y0 [tcl::mathfunc::min {*}$ys]
-    set scale_x [expr {($x1 - $x0 - 20.0) / max(1.0, [tcl::mathfunc::max {*}$xs] - $from_x0)}]
-    set scale_y [expr {($y1 - $y0 - 4.0) / max(1.0, [tcl::mathfunc::max {*}$ys] - $from_y0)}]
-    foreach inst $members x $xs y $ys {
-        $inst setLocation [ord::microns_to_dbu [expr {$x0 + ($x - $from_x0) * $scale_x}]] \
-            [ord::microns_to_dbu [expr {$y0 + ($y - $from_y0) * $scale_y}]]
-        $inst setPlacementStatus FIRM
-        lappend guided $inst
-    }
-    puts [format "top: %s %.1f %.1f %.1f %.1f holds %d cells" $name $x0 $y0 $x1 $y1 [llength $members]]
+    puts [format "top: %s %.1f %.1f %.1f %.1f holds %d cells in %d columns" $name $x0 $y0 $x1 $y1 $count $columns]
 }
 
 proc cells_named {pattern} {
@@ -139,7 +170,9 @@ global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
 foreach inst $guided {
     $inst setPlacementStatus PLACED
 }
-detailed_placement
+# A buffer that timing-driven placement adds can land far from any free
+# site, and one did beyond the default reach (DPL-0036).
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 report_stage $build/reports 3_3_global
 write_db $build/3_3_global.odb
@@ -216,10 +249,14 @@ save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {N
     $build/images/3_place.png
 
 # Congestion
-# One global route shows whether the spine and the channels have the
-# tracks they need. Its database is not kept.
-set_routing_layers -signal Metal1-Metal5
-set_global_routing_layer_adjustment Metal1-Metal5 0.05
+# One global route with the global route stage's layers and adjustments
+# shows whether the spine and the channels have the tracks they need. Its
+# database is not kept.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 set congestion_file $build/reports/3_place_congestion.rpt
 file delete -force $congestion_file
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_file -verbose

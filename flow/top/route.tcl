@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc
 set_propagated_clock [all_clocks]
 read_corner_rc $platform/setRC.tcl {slow 1.12 fast 0.88}
-set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Route
 set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]

@@ -64,15 +64,24 @@ set tile_channel [snap_up 20.0 $row_height]
 set core_height [expr {4 * $tile_height + 3 * $tile_channel}]
 
 # SRAM block
-# The two columns stand 42 sites (20.16 um) apart. The gap is a narrow
-# chimney of about 40 Metal2 and 40 Metal4 tracks through the block, for the
-# nets from the south strip that feed both SRAM channels, which would
-# otherwise go round by the spine. Each SRAM channel holds, for its two
-# lanes, the input registers, captures, capture gates, half selects and tie
-# cells of four SRAMs, and the lane bus registers go to the spine. At 50%
-# density along the block's width that gives the channel's rows, and a row
-# of halo on each pin edge.
-set column_gap [expr {42 * $site_width}]
+# The two columns stand 125 sites (60 um) apart. The gap is a chimney
+# through the block for the nets that join the south strip and the two
+# SRAM channels, which would otherwise go round by the spine: the write
+# bus, which reaches all eight halves, the read address and step control,
+# and the reset, clock and scan nets. The placed design has about 190 such
+# nets, and at half of the Metal2 tracks and 85% of the Metal4 tracks they
+# need about 60 um. With a 20 um chimney the global router left some 3,700
+# of overflow on wires sent straight across the SRAMs.
+#
+# Each SRAM channel holds, for its two lanes, the input registers,
+# captures, capture gates, half selects and tie cells of four SRAMs, and
+# the lane bus registers go to the spine. At 50% density along the block's
+# width that gives 14 rows. The channel also carries both lanes' 64-bit
+# buses east past the pin fields of the east SRAMs, and there a channel of
+# 14 rows and two of halo overflowed at global route by up to 5 of its 23
+# tracks in a router cell, so the channel gets 30% more rows than its cells
+# need, besides a row of halo on each pin edge.
+set column_gap [expr {125 * $site_width}]
 set sram_block_width [expr {2 * $sram_width + $column_gap}]
 set feeder_cells {}
 foreach inst [units_matching {g_lane*u_sram_feeder/*}] {
@@ -84,7 +93,7 @@ foreach inst [units_matching {g_lane*u_sram_feeder/*}] {
 set tie_area [expr {8 * 144 * 1.92 * $row_height}]
 set channel_cell_area [expr {([placed_area $feeder_cells] + $tie_area) / 2}]
 set channel_density 0.50
-set sram_channel [expr {[snap_up [expr {$channel_cell_area / $channel_density / $sram_block_width}] $row_height] + 2 * $halo_y}]
+set sram_channel [expr {[snap_up [expr {1.3 * $channel_cell_area / $channel_density / $sram_block_width}] $row_height] + 2 * $halo_y}]
 set sram_block_height [expr {4 * $sram_height + 2 * $sram_channel}]
 set south_height [expr {$core_height - $sram_block_height}]
 
