@@ -45,7 +45,7 @@ top-cts: $(TOP_BUILD)/4_2_cts.odb
 top-antenna: $(TOP_BUILD)/4_3_antenna.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-fill: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-image: runs/top_route.png
@@ -69,14 +69,15 @@ $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_
 $(TOP_BUILD)/stamps/antenna.sha: $(TOP_BUILD)/4_2_cts.odb flow/top/antenna.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_3_antenna.odb flow/top/global_route.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_extract.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/eco2.sha: $(TOP_BUILD)/5_3_eco.odb flow/top/eco.tcl flow/top/eco_extract.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/final.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/6_final.def flow/top/gds_check.py
 $(TOP_BUILD)/stamps/image.sha: $(TOP_BUILD)/6_final.def flow/common/layout_image.py
 $(TOP_BUILD)/stamps/signoff.sha: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds signoff/bsc_top.toml signoff/bsc_top.limits.toml \
 	design.json $(TOP_SDC) $(TOP_RTL)
 $(TOP_BUILD)/stamps/stitch.sha $(TOP_BUILD)/stamps/cts.sha $(TOP_BUILD)/stamps/antenna.sha $(TOP_BUILD)/stamps/grt.sha \
-	$(TOP_BUILD)/stamps/route.sha $(TOP_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/fill.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
+	$(TOP_BUILD)/stamps/route.sha $(TOP_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/eco2.sha $(TOP_BUILD)/stamps/fill.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
 $(TOP_BUILD)/stamps/signoff.sha: STAMP_FILES = $(TOP_TILE_VIEWS) build/tile/6_final.gds
 $(TOP_BUILD)/stamps/gds.sha: STAMP_FILES = build/tile/6_final.gds build/tile/views/bsc_tile.lef
 
@@ -143,8 +144,16 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt.sha
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route.sha
 	$(call top_stage,route,5_2_route)
 
+# Two ECO rounds, each with its own extraction session
+$(TOP_BUILD)/5_3_eco.odb: export ECO_ROUND = 1
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco.sha
+	$(call top_stage,eco_extract,5_3_eco_extract)
 	$(call top_stage,eco,5_3_eco)
+
+$(TOP_BUILD)/5_4_eco.odb: export ECO_ROUND = 2
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/eco2.sha
+	$(call top_stage,eco_extract,5_4_eco_extract)
+	$(call top_stage,eco,5_4_eco)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/fill.sha
 	$(call top_stage,final,6_final)

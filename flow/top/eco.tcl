@@ -1,9 +1,12 @@
-# bsc_top timing ECO on the routed database
+# bsc_top timing ECO on the routed database, in rounds
 
 source flow/top/load.tcl
 source flow/common/reports.tcl
 
-read_db $build/5_2_route.odb
+set round $::env(ECO_ROUND)
+set input [dict get {1 5_2_route 2 5_3_eco} $round]
+set output [dict get {1 5_3_eco 2 5_4_eco} $round]
+read_db $build/$input.odb
 read_top_corners
 set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc
@@ -14,19 +17,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# The same extraction and corner scaling as the final stage, so that the
-# repair sees the routed wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-file delete bsc_top.totCap
-file mkdir $build/objects
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/objects/5_3_eco_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $build/objects/5_3_eco_fast.spef
-read_spef -corner slow $build/objects/5_3_eco_slow.spef
-read_spef -corner fast $build/objects/5_3_eco_fast.spef
-report_stage $build/reports 5_3_eco_before
+# Extraction runs in a session of its own (eco_extract.tcl), since it
+# rewrites the router's patches in the database into wires that the
+# detailed router then refuses (DRT-1010).
+read_spef -corner slow $build/objects/${output}_slow.spef
+read_spef -corner fast $build/objects/${output}_fast.spef
+report_stage $build/reports ${output}_before
 
 # Cells before the repair
 set masters_before [dict create]
@@ -36,13 +32,21 @@ foreach inst [$block getInsts] {
 
 # Repair
 # scan_en is free for design rules and hold and held for setup, as in the
-# earlier stages. Unchanged cells are locked while the new ones are
-# legalized.
+# earlier stages. The first round may buffer. Its new buffers sit where
+# the resizer's straight-line estimate put them, and a net that must go
+# round the SRAMs through the chimney then came out several times longer
+# than estimated (a buf_1 driving 0.34 pF, 1.8 ns late), so the second
+# round only sizes cells, on the wires of the first.
 global_route -start_incremental -allow_congestion
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+if {$round == 1} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -verbose
 set_case_analysis 0 [get_ports scan_en]
@@ -62,7 +66,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-puts "top: eco, [llength $changed] cells added or resized"
+puts "top: eco round $round, [llength $changed] cells added or resized"
 
 # Rerouting
 # Every net on a changed cell loses its wires and is routed again.
@@ -78,24 +82,24 @@ foreach inst $changed {
         }
     }
 }
-puts "top: eco, wires of $rerouted nets taken out"
+puts "top: eco round $round, wires of $rerouted nets taken out"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/${output}_drc.rpt -verbose 1
 
 # Checks
 set violations 0
-if {[file exists $build/reports/5_3_eco_drc.rpt]} {
-    set file [open $build/reports/5_3_eco_drc.rpt]
+if {[file exists $build/reports/${output}_drc.rpt]} {
+    set file [open $build/reports/${output}_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
 }
-puts "top: eco, $violations router violations"
+puts "top: eco round $round, $violations router violations"
 if {$violations} {
-    write_db $build/5_3_eco_failed.odb
-    error "eco: $violations violations are left, see $build/reports/5_3_eco_drc.rpt"
+    write_db $build/${output}_failed.odb
+    error "eco: $violations violations are left, see $build/reports/${output}_drc.rpt"
 }
-check_antennas -report_file $build/reports/5_3_antennas.rpt
+check_antennas -report_file $build/reports/${output}_antennas.rpt
 connect_supplies
 estimate_parasitics -global_routing
-report_stage $build/reports 5_3_eco
-write_db $build/5_3_eco.odb
+report_stage $build/reports $output
+write_db $build/$output.odb
