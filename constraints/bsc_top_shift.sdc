@@ -56,3 +56,36 @@ set_input_delay {*}$core_outside -max $budget $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max $budget $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# Crossings between core_clk and fabric_clk
+# The tester's two clocks are asynchronous in this mode too, and the paths
+# into the synchronizers and from the FIFO words carry no shift data, but
+# they keep the functional mode's bound and lose their hold check in the
+# same way. Timed as synchronous paths between two 40 ns clocks they missed
+# hold by up to 1.9 ns at the slow corner.
+set crossing_bound 8.0
+
+proc sync_inputs {instance} {
+    set pins [get_pins -quiet $instance/*/D]
+    if {![llength $pins]} { error "no synchronizer flip-flops under $instance" }
+    return $pins
+}
+
+# Gray pointers into their three-stage synchronizers
+set write_pointer_sync [sync_inputs u_pkt_fifo/u_write_gray_sync]
+set read_pointer_sync [sync_inputs u_pkt_fifo/u_read_gray_sync]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to $write_pointer_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
+# The pointers have no hold relation to the clock that samples them.
+set_false_path -hold -from [get_clocks fabric_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
+
+# The synchronized resets need no entry here: both resets are held
+# inactive, so their synchronizers start no path.
+
+# FIFO words, read only after their write pointer has crossed
+set fifo_words [get_cells u_pkt_fifo/g_entry*word*]
+if {![llength $fifo_words]} { error "no FIFO entry register found" }
+set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+# A stored word has no hold relation to the core clock that reads it.
+set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
