@@ -35,9 +35,10 @@ its severity, its fix and the test or run that covers it.
        synchronizer is stitched as one ordered segment and no chain ends on a
        first stage. The crossing entries for the resets apply to the
        functional mode, and shift has its own entry.
-     - planned: the scan shift simulation of every chain on the final
-       netlist, with patterns that shift 0s through each synchronizer, and the
-       crossings check in both modes
+     - the scan shift simulation of every chain on the final netlists, with
+       patterns that shift 0s through each synchronizer (passes on all eight
+       chains of the routed top), and the crossings check of the routed top
+       (passes)
    * - Every north-south net must use the spine. About 535 vertical nets, more
        than half of them lane seeds, met fewer than 460 Metal2 and Metal4
        tracks in a 110 um spine. The south strip would have held about 1,900
@@ -91,8 +92,8 @@ its severity, its fix and the test or run that covers it.
        the block.
      - the bench's core-reset, fabric-reset and both-resets runs (at the
        minimum length, in mid-traffic, over the phases of a transfer and from
-       a random start), which pass; planned: the crossings check of the
-       routed top
+       a random start), which pass, and the crossings check of the routed
+       top (passes)
    * - A CAL_WRITE queued during a refresh waited on ``busy`` and held the
        next frame's ARM behind it, so a strobe 269 cycles after the last one
        was ignored and only a few cycles a frame were left for table writes.
@@ -109,8 +110,9 @@ its severity, its fix and the test or run that covers it.
      - medium
      - The SRAM clock pins are about 1 ns early as a fixed part of the clock
        plan, which also gives the read path time back.
-     - planned: the flow's setup and hold reports at the SRAM pins, at both
-       corners, after clock-tree synthesis and at sign-off
+     - the clock stage's hold report at the SRAM inputs (+0.165 ns slow,
+       +0.080 ns fast after repair) and the routed top's sign-off timing,
+       whose hold passes at every corner
    * - With ``BEAMS_PER_PASS`` = 2 both passes carried the same
        ``code_index`` and ``code_valid``, so the link could not tell which
        slots were new.
@@ -151,7 +153,7 @@ its severity, its fix and the test or run that covers it.
        200 ns covers the synchronizers.
      - the bench's core-reset run, which checks the entries written before
        the reset (passes), and the recovery and removal checks of sign-off
-       timing, clean on the tile; planned: the same on the routed top
+       timing, clean on the tile and on the routed top
    * - After a fabric reset alone the host could not tell whether an ARM still
        in the FIFO had been lost or had executed, and a resent frame then ran
        one strobe late.
@@ -162,3 +164,17 @@ its severity, its fix and the test or run that covers it.
        ARM of the last frame whose refresh it saw start.
      - the bench's fabric-reset run, swept over the phases of a transfer
        (passes)
+   * - The floorplan gave the nets that join the south strip and the two SRAM
+       channels (the write bus to all eight halves, the read address, step
+       control, reset, clock and scan, about 190 in the placed top) a 20 um
+       gap between the SRAM columns, about 56 tracks at the routing
+       adjustments used. The global router sent the rest straight across the
+       SRAMs (3,746 edges of overflow), and the channels overflowed where both
+       lanes' buses pass the east SRAMs' pins.
+     - high
+     - The gap is a 60 um chimney, each SRAM channel has 30% more rows than
+       its cells need, and the tile takes its measured growth, which gives
+       the spine 27 um more. The die keeps its outline.
+     - the placement stage's global route on the routing layers and
+       adjustments of the global route stage (1 edge of overflow), and the
+       routed top (0 edges after repair, 0 router violations)

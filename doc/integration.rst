@@ -155,7 +155,10 @@ Hand-off views
 The hand-off views are listed below. The tile's are built today by
 ``make tile-views`` into ``build/tile/views/`` (abstract, Liberty at the three
 corners, netlist, SPEF and SDC), with its GDS in ``build/tile/6_final.gds``.
-The top's views follow once the top is routed, and are not built yet.
+The routed top's GDS (with the tiles and SRAMs merged), netlist and SPEF at
+the three corners are built by ``make top-gds`` into ``build/top/``
+(``6_final.gds``, ``6_final.v``, ``6_final_CORNER.spef``). The top's own
+abstract and Liberty views are not built yet.
 
 .. list-table::
    :header-rows: 1

@@ -486,12 +486,14 @@ narrower and gives that width to the spine.
    * - die at 2.5:1
      - 2,702.88 x 1,081.08 um
    * - top utilization at placement
-     - 320,500 um2 over 891,100 um2, 36.0%
+     - 320,300 um2 over 891,100 um2, 35.9%
+   * - top utilization after routing
+     - about 400,000 um2 over 891,100 um2, 44.9%
 
 Even the narrowest core that holds these blocks at this height (1,628.96 +
 167 + 770.40 + 61.92 = 2,628 um wide) would leave 832,000 um2 beside the
-macros and put the top at about 39%, so 52% stays out of reach while the
-SRAM block keeps its size, and the figure is listed pending.
+macros and put the routed top at about 48%, so 52% stays out of reach while
+the SRAM block keeps its size, and the figure is listed pending.
 
 
 Power grid

@@ -65,3 +65,39 @@ estimates until those views come from the routed tile.
      - 31
      - not run
      - die 2,922,030
+   * - tile at 57% (in :doc:`top_second_route`)
+     - bd5fd3d
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.105
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - die 192,199, cells 105,228
+   * - :doc:`top_second_route`, placed
+     - b2a2bdc
+     - detailed placement, global route
+     - -0.130
+     - -0.130
+     - -0.707
+     - 1
+     - not run
+     - own cells 320,262
+   * - :doc:`top_second_route`, routed
+     - b2a2bdc
+     - detailed route
+     - -1.733
+     - -3.456
+     - -0.074
+     - 0
+     - 0 (router)
+     - die 2,922,030
+   * - :doc:`top_second_route`, after two ECO rounds
+     - adfaf65
+     - GDS, whole sign-off, SIGNOFF FAIL
+     - +0.052
+     - 0
+     - -1.905 (shift; +0.003 after 06ad6d4)
+     - 0
+     - 0
+     - own cells 400,220
