@@ -32,9 +32,17 @@ ci-floorplan: build/tile/5_place.odb build/top/3_place.odb
 
 # Full sign-off
 # Every level from its RTL to GDS, the signoff command on each, then our own
-# scripts and the floorplan targets of the routed levels.
+# scripts and the floorplan targets of the routed levels. Every step runs
+# even when an earlier one fails, and the closing line counts the failures.
+SIGNOFF_STEPS := tile-final tile-signoff top-gds top-signoff floorplan-final own-checks
 .PHONY: signoff floorplan-final
-signoff: tile-final tile-signoff top-gds top-signoff floorplan-final own-checks
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0
 
 floorplan-final: build/tile/6_final.odb build/top/6_final.odb
 	LEVEL=bsc_tile STAGE=final ODB=build/tile/6_final.odb \
