@@ -83,7 +83,7 @@ Each item stands in `signoff/pending` with its figure.
   ECO round repairs design rules on the extracted wires.
 - Top antennas: 10 nets that the route stage's one antenna round leaves.
 - Flat timing across the hierarchy: setup -0.167 ns into tile 3 behind its
-  temperature input (flat, the top's registers are clocked 0.3 to 1.8 ns
+  temperature input (flat, the top's registers are clocked 0.3 to 2.0 ns
   later than the tiles' at the slow corner) and hold -0.101 ns at an SRAM
   capture register's scan input, neither of which the top's own run with
   the tile's Liberty sees.
