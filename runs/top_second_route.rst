@@ -229,7 +229,15 @@ budget does not allow for.
 Open
 ----
 
-- Design rules and antennas on the top, by a further ECO round.
+- Design rules and antennas on the top, by a further ECO round. Two
+  scratch sessions on ``6_final.odb`` with its extracted SPEF, without any
+  rerouting, point the way. ``repair_design`` resized one cell and left 5
+  slew and 55 capacitance misses, since it judges the nets on its own
+  straight-line estimate. Sizing the 29 buffers named in the violation
+  report to ``sg13g2_buf_8`` took the misses from 14 and 56 to 2 and 30,
+  with setup and hold unchanged. The rest are on antenna diodes, whose
+  drivers the report does not name, and on two gates. The ECO's third
+  round is to size every driver of such a net on the extracted wires.
 - Flat timing across the hierarchy, and the thin fast-corner hold margin.
 - The next whole run records the figures again with the shift-mode
   constraints.
