@@ -22,6 +22,15 @@ module bsc_tile_tb;
   localparam int PLAN_CYCLES = 40000;
   localparam int FAIL_LIMIT = 8;
 
+  // The top starts a refresh every 266 cycles at most, so 10 idle cycles
+  // separate its bursts of 256 steps.
+  localparam int REFRESH_GAP = 10;
+  localparam int WORKLOAD_REFRESHES = 32;
+
+  // The top's synchronized reset lasts at least 23 cycles.
+  localparam int RESET_MIN_CYCLES = 23;
+  localparam int RESET_SCENARIOS = 40;
+
   // The codes of a step use the temperature of edge i + 1, and the tile
   // asserts it stable until they are out, so we hold it to edge i + 4 of the
   // last step.
@@ -63,6 +72,7 @@ module bsc_tile_tb;
   );
 
   // Run settings
+  string test_name = "random";
   longint unsigned run_seed = 1;
   real period_ns = 8.695;
   longint unsigned random_state = 1;
@@ -79,6 +89,9 @@ module bsc_tile_tb;
   logic [95:0] plan_col_inc [MAX_CYCLES];
   logic [9:0] plan_temperature [MAX_CYCLES];
   logic plan_scan_in [MAX_CYCLES];
+  bit seed_bound [MAX_CYCLES];
+  bit col_inc_bound [MAX_CYCLES];
+  bit temperature_bound [MAX_CYCLES];
   int planned = 0;
 
   // Row and stream values that each step stands for
@@ -101,9 +114,12 @@ module bsc_tile_tb;
   int burst_count = 0;
   int irregular_count = 0;
   int reset_count = 0;
+  int first_cycle_steps = 0;
+  int reset_value_checks = 0;
 
   // Model state
   logic [CODE_BITS-1:0] expected = '0;
+  bit at_reset_value = 1'b1;
   logic [CODE_BITS-1:0] captured_codes [MAX_CYCLES];
   bit captured [MAX_CYCLES];
   logic [23:0] model_phase [BEAMS];
@@ -247,6 +263,9 @@ module bsc_tile_tb;
     plan_col_inc[planned] = random96();
     plan_temperature[planned] = 10'(random64());
     plan_scan_in[planned] = random64() & 1;
+    seed_bound[planned] = 1'b0;
+    col_inc_bound[planned] = 1'b0;
+    temperature_bound[planned] = 1'b0;
     step_seed[planned] = '0;
     step_row[planned] = 0;
     step_stream[planned] = 0;
@@ -309,10 +328,9 @@ module bsc_tile_tb;
     step_count++;
   endfunction
 
-  // A refresh as the top runs it, one step a cycle, with a reset at step
-  // stop_at (none when it is 256 or more)
-  function automatic void plan_burst(int stop_at, int extreme_percent);
-    int lane = random_below(4);
+  // A refresh of one lane as the top runs it, one step a cycle, cut short
+  // ahead of step stop_at (never when it is 256 or more)
+  function automatic bit plan_refresh(int lane, int stop_at, int extreme_percent);
     logic [95:0] row_increments = random_increments();
     logic [95:0] column_increments = random_increments();
     logic [7:0] row_taper [32];
@@ -329,10 +347,8 @@ module bsc_tile_tb;
     for (int k = 0; k < 256; k++) begin
       row = 4 * (k >> 5) + lane;
       column = k & 31;
-      if (k == stop_at) begin
-        plan_reset(1 + random_below(30));
-        return;
-      end
+      if (k == stop_at)
+        return 1'b1;
       if (column == 0) begin
         for (int b = 0; b < BEAMS; b++)
           seeds[24 * b +: 24] = row_seed(row_increments[24 * b +: 24], row);
@@ -342,6 +358,12 @@ module bsc_tile_tb;
                 9'(row_taper[row]) + 9'(column_taper[column]), seeds);
     end
     burst_count++;
+    return 1'b0;
+  endfunction
+
+  function automatic void plan_burst(int stop_at, int extreme_percent);
+    if (plan_refresh(random_below(4), stop_at, extreme_percent))
+      plan_reset(1 + random_below(30));
   endfunction
 
   // Rows of any length, with gaps between and inside them, and a new
@@ -412,6 +434,45 @@ module bsc_tile_tb;
     plan_idle(16);
   endfunction
 
+  // Back-to-back refreshes of lane 0 at the top's shortest strobe period,
+  // each with new increments and tapers, and most with a new temperature
+  function automatic void plan_workload();
+    plan_reset(8);
+    for (int n = 0; n < WORKLOAD_REFRESHES; n++) begin
+      if (n > 0 && random_below(4) == 0)
+        begin_stream(stream_temperature[step_stream[last_step]], REFRESH_GAP);
+      else
+        begin_stream(random_temperature(1'b0), REFRESH_GAP);
+      void'(plan_refresh(0, 256, 15));
+    end
+    plan_idle(16);
+  endfunction
+
+  // Resets that cut a refresh with one to four steps in the pipeline. After
+  // each, step_valid stays low for a while with every other input as noise,
+  // and every fourth time the next refresh starts in the first cycle out of
+  // reset.
+  function automatic void plan_reset_idle();
+    int quiet;
+
+    plan_reset(8);
+    for (int n = 0; n < RESET_SCENARIOS; n++) begin
+      if (n % 4 == 1)
+        quiet = 0;
+      else if (random_below(2))
+        quiet = 1 + random_below(4);
+      else
+        quiet = 5 + random_below(44);
+      begin_stream(random_temperature(random_below(4) == 0), quiet);
+      void'(plan_refresh(random_below(4), 1 + random_below(255), random_below(3) == 0 ? 75 : 15));
+      plan_idle(random_below(4));
+      plan_reset(RESET_MIN_CYCLES + random_below(18));
+    end
+    begin_stream(random_temperature(1'b0), random_below(8));
+    void'(plan_refresh(random_below(4), 256, 15));
+    plan_idle(16);
+  endfunction
+
   // Bound the inputs over their windows: seed from its row's row_start to
   // the next one, col_inc over the reads of its row, and temperature from
   // five cycles ahead of its stream's first step to the codes of its last.
@@ -426,19 +487,44 @@ module bsc_tile_tb;
         holding = 1'b1;
         held_seed = step_seed[t];
       end
-      if (holding)
+      if (holding) begin
         plan_seed[t] = held_seed;
+        seed_bound[t] = 1'b1;
+      end
     end
 
     for (int r = 1; r <= row_count; r++)
       if (row_first_read[r] != 0)
-        for (int t = row_first_read[r]; t <= row_last_read[r]; t++)
+        for (int t = row_first_read[r]; t <= row_last_read[r]; t++) begin
           plan_col_inc[t] = row_col_inc[r];
+          col_inc_bound[t] = 1'b1;
+        end
 
     for (int s = 1; s <= stream_count; s++)
       if (stream_first[s] != 0)
-        for (int t = stream_first[s] - TEMPERATURE_LEAD; t <= stream_last[s] + TEMPERATURE_TAIL; t++)
+        for (int t = stream_first[s] - TEMPERATURE_LEAD; t <= stream_last[s] + TEMPERATURE_TAIL; t++) begin
           plan_temperature[t] = stream_temperature[s];
+          temperature_bound[t] = 1'b1;
+        end
+  endfunction
+
+  // The workload holds every input outside its windows, as the top's
+  // registers do, so that idle cycles add no activity of their own.
+  function automatic void hold_idle_inputs();
+    for (int t = 2; t <= planned; t++) begin
+      if (!plan_valid[t]) begin
+        plan_row_start[t] = plan_row_start[t - 1];
+        plan_cal[t] = plan_cal[t - 1];
+        plan_taper[t] = plan_taper[t - 1];
+      end
+      if (!seed_bound[t])
+        plan_seed[t] = plan_seed[t - 1];
+      if (!col_inc_bound[t])
+        plan_col_inc[t] = plan_col_inc[t - 1];
+      if (!temperature_bound[t])
+        plan_temperature[t] = plan_temperature[t - 1];
+      plan_scan_in[t] = 1'b0;
+    end
   endfunction
 
   // Model
@@ -483,13 +569,16 @@ module bsc_tile_tb;
   function automatic void model_edge(int t);
     if (!plan_rst_n[t]) begin
       expected = '0;
+      at_reset_value = 1'b1;
       for (int u = t - LATENCY; u <= t; u++)
         if (u >= 1)
           captured[u] = 1'b0;
       return;
     end
-    if (t > LATENCY && captured[t - LATENCY])
+    if (t > LATENCY && captured[t - LATENCY]) begin
       expected = captured_codes[t - LATENCY];
+      at_reset_value = 1'b0;
+    end
     if (plan_valid[t]) begin
       captured_codes[t] = step_codes(t);
       captured[t] = 1'b1;
@@ -550,6 +639,7 @@ module bsc_tile_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
@@ -563,10 +653,17 @@ module bsc_tile_tb;
         model_residual[b][p] = 0;
     end
 
-    plan_run();
+    case (test_name)
+      "random": plan_run();
+      "workload": plan_workload();
+      "reset_idle": plan_reset_idle();
+      default: stop_on_failure($sformatf("unknown test %s", test_name));
+    endcase
     apply_windows();
-    $display("bsc_tile_tb: seed %0d, %0d cycles, %0d steps, %0d rows, %0d streams, %0d bursts, %0d irregular, %0d resets",
-             run_seed, planned, step_count, row_count, stream_count, burst_count, irregular_count,
+    if (test_name == "workload")
+      hold_idle_inputs();
+    $display("bsc_tile_tb: test %s seed %0d, %0d cycles, %0d steps, %0d rows, %0d streams, %0d bursts, %0d irregular, %0d resets",
+             test_name, run_seed, planned, step_count, row_count, stream_count, burst_count, irregular_count,
              reset_count);
 
     fork
@@ -574,14 +671,21 @@ module bsc_tile_tb;
       watchdog(longint'(real'(planned + 100) * period_ns * 2.0));
     join_none
 
-    // The first reset falls before the first edge, so every check sees its effect.
+    // The first reset falls before the first edge, so every check sees its
+    // effect. After that every input, the reset included, changes a quarter
+    // period after an edge, as it does from the top's registers and reset
+    // synchronizer.
     #1ns;
     drive(1);
     for (int t = 1; t <= planned; t++) begin
       @(posedge core_clk);
       model_edge(t);
-      @(negedge core_clk);
+      #(period_ns * 0.25ns);
       check(t);
+      if (at_reset_value && plan_rst_n[t])
+        reset_value_checks++;
+      if (t > 1 && !plan_rst_n[t - 1] && plan_rst_n[t] && plan_valid[t])
+        first_cycle_steps++;
       if (fail_count >= FAIL_LIMIT)
         stop_on_failure($sformatf("%0d mismatches, stopped at edge %0d", fail_count, t));
       if (t < planned)
@@ -589,8 +693,12 @@ module bsc_tile_tb;
     end
 
     $display("bsc_tile_tb: attenuator clamps %0d low, %0d high", low_clamps, high_clamps);
+    $display("bsc_tile_tb: %0d edges out of reset checked at the reset value, %0d steps in the first cycle out of reset",
+             reset_value_checks, first_cycle_steps);
     if (fail_count != 0)
       stop_on_failure($sformatf("%0d mismatches", fail_count));
+    if (test_name == "reset_idle" && (first_cycle_steps == 0 || reset_value_checks < RESET_SCENARIOS))
+      stop_on_failure("the plan left out a reset case");
     $display("BENCH PASS");
     $finish;
   end
