@@ -25,26 +25,20 @@
     "sync": false
   },
   "bench": {
-    "top": "bsc_top_tb",
-    "instance": "dut.u_tile[0]",
+    "top": "bsc_tile_tb",
     "files": [
-      "rtl/bsc_sram_512x64.sv",
-      "rtl/bsc_pkt_fifo.sv",
-      "rtl/bsc_pkt_decoder.sv",
-      "rtl/bsc_refresh_ctrl.sv",
-      "rtl/bsc_row_seed.sv",
-      "rtl/bsc_taper_table.sv",
-      "rtl/bsc_sram_feeder.sv",
-      "rtl/bsc_output_aligner.sv",
-      "rtl/bsc_top.sv",
       "tb/bsc_model_pkg.sv",
-      "tb/bsc_top_tb.sv"
+      "tb/bsc_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset_idle +seed=3",
+      "+test=reset_idle +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

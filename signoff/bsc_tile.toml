@@ -16,11 +16,6 @@ sdc = ["constraints/bsc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/bsc_tile_shift.sdc"]
 
-# The tile is tested where it stands, by the top's bench, which holds the
-# kit's SRAMs.
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 # Scan ports
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
@@ -55,8 +50,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin after the floorplan and stitches the chain after placement"
-
-[[extra_bench]]
-top = "bsc_tile_tb"
-files = ["tb/bsc_model_pkg.sv", "tb/bsc_tile_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
