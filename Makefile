@@ -6,6 +6,7 @@ all: tile-place
 include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
+include flow/views.mk
 
 SIGNOFF_CORES := 8
 
@@ -34,7 +35,7 @@ ci-floorplan: build/tile/5_place.odb build/top/3_place.odb
 # Every level from its RTL to GDS, the signoff command on each, then our own
 # scripts and the floorplan targets of the routed levels. Every step runs
 # even when an earlier one fails, and the closing line counts the failures.
-SIGNOFF_STEPS := tile-final tile-signoff top-gds top-signoff floorplan-final own-checks
+SIGNOFF_STEPS := tile-final tile-signoff top-gds views top-signoff floorplan-final own-checks
 .PHONY: signoff floorplan-final
 signoff:
 	@failed=0; \

@@ -1,9 +1,9 @@
 # Views of the routed bsc_tile for the top, one view a session
-#   TILE_VIEW=lef|slow|typ|fast openroad -exit views.tcl
+#   TILE_VIEW=lef|slow|typ|fast|func|shift openroad -exit views.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build build/tile
-set views $build/views
+set views [expr {[info exists ::env(TILE_VIEWS_DIR)] ? $::env(TILE_VIEWS_DIR) : "$build/views"}]
 set view $::env(TILE_VIEW)
 file mkdir $views
 
@@ -21,6 +21,22 @@ read_db $build/6_final.odb
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/bsc_tile.lef
     puts "views: wrote $views/bsc_tile.lef"
+    exit
+}
+
+# Mode constraints for the hand-off, read at all three corners with the
+# routed parasitics
+if {$view in {func shift}} {
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner lib} $corner_libs {
+        read_liberty -corner $corner $platform/lib/$lib
+        read_spef -corner $corner $build/6_final_$corner.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc constraints/bsc_tile_$view.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/bsc_tile_$view.sdc
+    puts "views: wrote $views/bsc_tile_$view.sdc"
     exit
 }
 

@@ -1,0 +1,85 @@
+# Hand-off views of both levels, from their final databases
+
+VIEWS_BUILD := build/views
+VIEWS_STAMP := sh flow/common/stamp.sh
+VIEWS_TOOLS = $(shell openroad -version 2>/dev/null)
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+
+# Two threads, pinned, so that the views repeat beside long routing runs
+VIEWS_THREADS := 2
+VIEWS_OPENROAD := openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+
+VIEWS_TILE_DIR := $(VIEWS_BUILD)/bsc_tile
+VIEWS_TOP_DIR := $(VIEWS_BUILD)/bsc_top
+VIEWS_TILE := $(addprefix $(VIEWS_TILE_DIR)/,bsc_tile.gds bsc_tile.lef bsc_tile.v \
+	$(foreach corner,$(VIEWS_CORNERS),bsc_tile_$(corner).lib bsc_tile_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),bsc_tile_$(mode).sdc))
+VIEWS_TOP := $(addprefix $(VIEWS_TOP_DIR)/,bsc_top.gds bsc_top.lef bsc_top.v \
+	$(foreach corner,$(VIEWS_CORNERS),bsc_top_$(corner).lib bsc_top_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),bsc_top_$(mode).sdc))
+
+.PHONY: views views-tile views-top
+views: views-tile views-top
+views-tile: $(VIEWS_TILE)
+views-top: $(VIEWS_TOP)
+
+# Stamps
+# The final databases and the tile's views are read, never made, here: as
+# prerequisites they would pull in the whole stage chain. They are hashed
+# into the stamps instead, and a missing one stops the stamp.
+VIEWS_TILE_INPUTS := build/tile/6_final.odb build/tile/6_final.gds \
+	$(foreach corner,$(VIEWS_CORNERS),build/tile/6_final_$(corner).spef) \
+	$(foreach view,bsc_tile.lef bsc_tile.v $(foreach corner,$(VIEWS_CORNERS),bsc_tile_$(corner).lib bsc_tile_$(corner).spef),build/tile/views/$(view))
+VIEWS_TOP_INPUTS := build/top/6_final.odb build/top/6_final.gds build/top/6_final.v \
+	$(foreach corner,$(VIEWS_CORNERS),build/top/6_final_$(corner).spef) \
+	$(foreach view,bsc_tile.lef $(foreach corner,$(VIEWS_CORNERS),bsc_tile_$(corner).lib),build/tile/views/$(view))
+
+$(VIEWS_BUILD)/stamps/%.sha: FORCE
+	@STAMP_EXTRA="$(VIEWS_TOOLS) threads=$(VIEWS_THREADS)" $(VIEWS_STAMP) $@ $(filter-out FORCE,$^) $(VIEWS_INPUTS)
+
+$(VIEWS_BUILD)/stamps/tile.sha: flow/tile/views.tcl constraints/bsc_tile_func.sdc constraints/bsc_tile_shift.sdc
+$(VIEWS_BUILD)/stamps/tile.sha: VIEWS_INPUTS = $(VIEWS_TILE_INPUTS) /opt/signoff/sdc.tcl
+$(VIEWS_BUILD)/stamps/top.sha: flow/top/views.tcl flow/top/load.tcl flow/common/corners.tcl \
+	constraints/bsc_top_func.sdc constraints/bsc_top_shift.sdc
+$(VIEWS_BUILD)/stamps/top.sha: VIEWS_INPUTS = $(VIEWS_TOP_INPUTS) /opt/signoff/sdc.tcl
+
+# Tile
+# The abstract and the timing views are the ones that the top was built
+# with (make tile-views). Only the mode constraints are written here.
+$(VIEWS_TILE) &: $(VIEWS_BUILD)/stamps/tile.sha
+	@echo "views: bsc_tile"
+	@mkdir -p $(VIEWS_TILE_DIR) $(VIEWS_BUILD)/logs
+	@for mode in $(VIEWS_MODES); do \
+		TILE_VIEW=$$mode TILE_VIEWS_DIR=$(VIEWS_TILE_DIR) $(VIEWS_OPENROAD) flow/tile/views.tcl \
+			> $(VIEWS_BUILD)/logs/tile_$$mode.log 2>&1 || \
+			{ tail -n 40 $(VIEWS_BUILD)/logs/tile_$$mode.log; rm -f $(VIEWS_TILE); exit 1; }; \
+	done
+	@cp build/tile/6_final.gds $(VIEWS_TILE_DIR)/bsc_tile.gds
+	@cp build/tile/views/bsc_tile.lef build/tile/views/bsc_tile.v $(VIEWS_TILE_DIR)/
+	@for corner in $(VIEWS_CORNERS); do \
+		cp build/tile/views/bsc_tile_$$corner.lib build/tile/views/bsc_tile_$$corner.spef $(VIEWS_TILE_DIR)/; \
+	done
+	@ls $(VIEWS_TILE) > /dev/null
+
+# Top
+# The functional session measures the clock pins' transition, which the
+# timing sessions after it read, so the order matters.
+$(VIEWS_TOP) &: $(VIEWS_BUILD)/stamps/top.sha
+	@echo "views: bsc_top"
+	@mkdir -p $(VIEWS_TOP_DIR) $(VIEWS_BUILD)/logs
+	@rm -f $(VIEWS_TOP_DIR)/clock_edges.dict
+	@for view in lef $(VIEWS_MODES) $(VIEWS_CORNERS); do \
+		TOP_VIEW=$$view $(VIEWS_OPENROAD) flow/top/views.tcl > $(VIEWS_BUILD)/logs/top_$$view.log 2>&1 || \
+			{ tail -n 40 $(VIEWS_BUILD)/logs/top_$$view.log; rm -f $(VIEWS_TOP); exit 1; }; \
+	done
+	@cp build/top/6_final.gds $(VIEWS_TOP_DIR)/bsc_top.gds
+	@cp build/top/6_final.v $(VIEWS_TOP_DIR)/bsc_top.v
+	@for corner in $(VIEWS_CORNERS); do cp build/top/6_final_$$corner.spef $(VIEWS_TOP_DIR)/bsc_top_$$corner.spef; done
+	@ls $(VIEWS_TOP) > /dev/null
+	@for view in lef $(VIEWS_MODES) $(VIEWS_CORNERS); do \
+		grep -h '^views:' $(VIEWS_BUILD)/logs/top_$$view.log; \
+	done | tee $(VIEWS_TOP_DIR)/views.txt
+
+.PHONY: FORCE
+FORCE:
