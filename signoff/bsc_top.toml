@@ -61,3 +61,14 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "the reset inputs are asynchronous to both clocks and reach only their reset synchronizers"
+
+# Hand-off views
+# The committed abstract and timing views of the block must equal the ones
+# that make views writes from this layout.
+[[rebuilt]]
+committed = "views/bsc_top/bsc_top.lef"
+built = "build/views/bsc_top/bsc_top.lef"
+
+[[rebuilt]]
+committed = "views/bsc_top/bsc_top_*.lib"
+built = "build/views/bsc_top/bsc_top_*.lib"
