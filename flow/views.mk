@@ -61,6 +61,9 @@ $(VIEWS_TILE) &: $(VIEWS_BUILD)/stamps/tile.sha
 		cp build/tile/views/bsc_tile_$$corner.lib build/tile/views/bsc_tile_$$corner.spef $(VIEWS_TILE_DIR)/; \
 	done
 	@ls $(VIEWS_TILE) > /dev/null
+	@for mode in $(VIEWS_MODES); do \
+		grep -h '^views:' $(VIEWS_BUILD)/logs/tile_$$mode.log; \
+	done | tee $(VIEWS_TILE_DIR)/views.txt
 
 # Top
 # The functional session measures the clock pins' transition, which the

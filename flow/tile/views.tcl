@@ -37,6 +37,7 @@ if {$view in {func shift}} {
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views/bsc_tile_$view.sdc
     puts "views: wrote $views/bsc_tile_$view.sdc"
+    puts "views: [llength [all_registers -edge_triggered]] flip-flops"
     exit
 }
 
