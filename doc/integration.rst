@@ -4,35 +4,156 @@ Integration notes
 Block
 -----
 
-``bsc_top`` is delivered as one hard block with four ``bsc_tile`` instances
-and eight SRAM macros inside. Its floorplan outline is 2,702.88 x
-1,081.08 um (2.5:1), set by the SRAM block and the tile stack. The LEF of the
-release will be the binding outline.
+``bsc_top`` is delivered as one hard block. It holds four ``bsc_tile``
+instances and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAM macros, runs on
+one 1.2 V supply and has no pads. Command words come in on the west edge on
+``fabric_clk``, and the weight codes leave on the east edge on ``core_clk``,
+so that they can run straight into the front-end link partition placed
+beside it.
+
+The figures on this page were read from the routed databases of commit
+cb52a4b's layout by ``make views`` at commit 83f0f3c, unless the text names
+another run. After a new layout, ``make views`` prints them again into
+``build/views/bsc_top/views.txt``, and the Liberty files give the arcs.
+
+
+Outline and pins
+----------------
+
+The outline is 2,702.88 x 1,081.08 um (2.5:1) with its origin at the south-west
+corner. The abstract covers the whole outline with obstructions on every
+layer from Metal1 to TopMetal2, so the chip reaches the block at its pins
+only and routes nothing across it. Inside, the signals use Metal1 to Metal5
+and the power grid TopMetal1 and TopMetal2.
+
+Every signal pin is 0.20 um wide and 1.00 um deep, on the die edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 10 36 44
 
    * - edge
+     - layer
      - ports
+     - position along the edge (pin centre)
    * - west
-     - ``pkt_data``, ``pkt_valid``, ``pkt_ready``, ``refresh_strobe``,
-       ``fabric_clk``, ``fabric_rst_n``
+     - Metal3
+     - ``fabric_clk``, ``fabric_rst_n``
+     - y = 9.66 and 11.76 um
+   * - west
+     - Metal3
+     - ``pkt_data[63:0]``
+     - y = 13.86 um (bit 0) to 148.26 um (bit 63)
+   * - west
+     - Metal3
+     - ``pkt_valid``, ``pkt_ready``, ``refresh_strobe``
+     - y = 150.36, 152.88 and 154.98 um
    * - east
-     - ``code_data`` in bit order from south to north, with ``code_index``
-       and ``code_valid`` beside it
+     - Metal3
+     - ``code_data[351:0]``
+     - y = 12.60 um (bit 0) to 1,068.48 um (bit 351) in bit order, one group
+       of 88 bits for each tile with 32.76 um between the groups
+   * - east
+     - Metal3
+     - ``code_index[7:0]``, ``code_valid``
+     - y = 531.30 to 547.26 um and 549.78 um, in the gap between
+       ``code_data[175]`` and ``code_data[176]``
    * - south
-     - ``core_clk`` and ``core_rst_n`` (below the spine), ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
-   * - north
-     - none
+     - Metal2
+     - ``core_clk``, ``core_rst_n``
+     - x = 1,749.60 and 1,769.76 um, below the spine
+   * - south
+     - Metal2
+     - ``scan_en``, ``test_mode``
+     - x = 1,881.12 and 1,891.20 um
+   * - south
+     - Metal2
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x = 1,900.80 to 1,970.88 um and 1,980.96 to 2,051.04 um
 
-The codes leave on the east edge so that they can run straight into the
-front-end link partition placed beside it.
+The north edge has no pins. Note that the clock pins are marked
+``USE SIGNAL`` in the abstract, so the tools that build the chip's clock tree
+must be told that ``core_clk`` and ``fabric_clk`` are clock sinks.
+
+The abstract has no antenna figures for the pins. Every input drives a buffer
+right behind its pin, but the chip's antenna check cannot see that gate, so
+we recommend a ``sg13g2_antennanp`` diode beside each input pin on the chip
+side, as the top itself does at the tile inputs.
 
 
-Clocks and resets
------------------
+Power
+-----
+
+The block has one supply, VDD at 1.2 V with VSS. Its pins are the TopMetal2
+straps of its grid, which run east to west across the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 14 24 24
+
+   * - net
+     - layer
+     - straps
+     - width
+     - first strap (lower edge)
+     - pitch and extent
+   * - VDD
+     - TopMetal2
+     - 14
+     - 4.00 um
+     - y = 56.96 um
+     - 75.60 um, x = 9.60 to 2,693.28 um
+   * - VSS
+     - TopMetal2
+     - 14
+     - 4.00 um
+     - y = 19.16 um
+     - 75.60 um, x = 9.60 to 2,693.28 um
+
+Below the pins, TopMetal1 straps of 2.2 um run north to south at a 75.6 um
+pitch and land on Metal5, which feeds the rows, the SRAMs
+and the tiles' own Metal5 straps. There is no ring.
+
+The chip's grid must join every one of the 28 pins with a TopMetal2 strap of
+its own net, at the same height, either over the whole length of the pin or
+across the 9.6 um between the block's west or east edge and the pin's end.
+The block's drop below was computed with each pin held at the supply over its
+whole length, so a chip that feeds each pin from one end only adds the drop
+along the pin to its own share. A joint strap wider than 5 um that runs
+beside another TopMetal2 line for more than 50 um must keep 5 um of space to
+it (the kit's rule TM2.bR). The block's own straps are 4 um wide and stay
+under that rule.
+
+The static IR-drop limit is 3% of VDD (36 mV) from the chip's supply to any
+cell. The block's share is the sum of the tile's and the top's drops, as
+``flow/checks/ir_sum.py`` adds them from the whole sign-off runs of the two
+levels on this layout (tile at commit bd5fd3d, top at commit adfaf65). These
+drops are estimates, since the sign-off power rests on one workload at the
+typical corner (73.9 mW for the whole block, SRAMs and tiles included).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - net
+     - tile
+     - top
+     - block
+     - left to the chip
+   * - VDD
+     - 0.063%
+     - 0.243%
+     - 0.305%
+     - 2.695% (32.3 mV)
+   * - VSS
+     - 0.081%
+     - 0.253%
+     - 0.335%
+     - 2.665% (32.0 mV)
+
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -51,25 +172,90 @@ Clocks and resets
        phase relation to ``core_clk``
 
 Both clocks enter undivided. The write side of the packet FIFO and
-``pkt_ready`` are the only logic on ``fabric_clk``, and everything else, the
-tiles included, runs on ``core_clk``.
+``pkt_ready`` are the only logic on ``fabric_clk``. Everything else, the tiles
+included, runs on ``core_clk``.
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and
-released at any time. The block synchronizes both edges of each reset
-internally. Each must be held low for at least 200 ns with both clocks
-running. The effect of each reset, and what the host must do afterwards, is
-given in the interface specification, section Resets.
+Each clock has its own tree inside the block. The insertion delay below runs
+from the clock pin to the clock pins of the top's own registers, and the
+Liberty views carry it in every arc. Their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs give the whole range, which for ``core_clk``
+includes the eight SRAM clock pins. Those are built to run about 1 ns ahead of
+the registers beside them (see the specification, section Clocks, resets and
+scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 20 20 18
+
+   * - clock
+     - corner
+     - transition at the pin (at most)
+     - insertion at the registers, mean
+     - insertion at the registers, range
+     - Liberty clock tree path
+   * - ``core_clk``
+     - slow
+     - 0.145 ns
+     - 3.355 ns
+     - 2.937 to 4.328 ns
+     - 1.823 to 4.353 ns
+   * - ``core_clk``
+     - typical
+     - 0.090 ns
+     - 2.144 ns
+     - 1.800 to 2.817 ns
+     - 1.119 to 2.856 ns
+   * - ``core_clk``
+     - fast
+     - 0.054 ns
+     - 1.416 ns
+     - 1.173 to 1.871 ns
+     - 0.705 to 1.886 ns
+   * - ``fabric_clk``
+     - slow
+     - 0.115 ns
+     - 1.039 ns
+     - 0.970 to 1.080 ns
+     - 0.961 to 1.111 ns
+   * - ``fabric_clk``
+     - typical
+     - 0.070 ns
+     - 0.654 ns
+     - 0.610 to 0.679 ns
+     - 0.610 to 0.706 ns
+   * - ``fabric_clk``
+     - fast
+     - 0.042 ns
+     - 0.433 ns
+     - 0.403 to 0.452 ns
+     - 0.400 to 0.463 ns
+
+The transition is what an ``sg13g2_buf_4`` gives at each clock pin, which is
+the driver that the block was signed off with. The Liberty arcs were written
+at that transition with the driver's own delay left out, so the chip times
+its clock buffer into the pin itself. The chip must give each clock pin an
+edge at least this sharp. The pin capacitance is 79 fF on ``core_clk`` and
+59 fF on ``fabric_clk`` at the slow corner.
+
+The port budgets count from the mean insertion at the block's registers. The
+chip's tree should therefore reach each clock pin earlier than the chip's own
+registers on the block's ports by that mean, as if the pin were a sink with
+the insertion delay of the table. Any skew left between those registers and
+the block's mean comes out of the chip's side of the budgets below, and the
+setup and hold arcs of the Liberty views count it when the chip is timed with
+propagated clocks.
 
 
 Port budgets
 ------------
 
-The block is timed with the following budgets for its neighbours. An input
-delay is the time that the neighbour's launch and wire take from the clock
-edge, and an output delay is the time left to the neighbour for its wire and
-setup. The minimum delays are 0 ns, so each side meets its own hold from the
-clock edge. The budgets count from the mean arrival of the clock at the
-block's port registers, which the Liberty views give.
+An input delay is the time that the chip's launch and wire take from the
+clock edge, and an output delay is the time left to the chip for its wire and
+setup. Every minimum delay is 0 ns, so each side meets its own hold from the
+clock edge. The setup uncertainty is 3% of each period and the hold
+uncertainty 50 ps.
+
+Functional mode (``func``), with ``scan_en`` and ``test_mode`` held at 0:
 
 .. list-table::
    :header-rows: 1
@@ -95,93 +281,313 @@ block's port registers, which the Liberty views give.
      - ``core_clk``
      - 3.5 ns output delay
      - 20 fF
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - the chain's clock
-     - 50% of the period, in and out
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 4.35 ns (50%), in and out
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``fabric_clk``
+     - 10 ns (50%), in and out
      - ``sg13g2_buf_4``, 20 fF
    * - ``core_rst_n``, ``fabric_rst_n``
      - none
-     - into the reset synchronizers only
+     - asynchronous, no budget (the block bounds its own path to the
+       reset synchronizers at 8.0 ns)
      - ``sg13g2_buf_4``
 
-The setup uncertainty is 3% of each period and the hold uncertainty 50 ps.
-``pkt_ready`` and every core output come straight from a register.
+Shift mode (``shift``), with ``scan_en``, ``test_mode``, ``core_rst_n`` and
+``fabric_rst_n`` held at 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - ports
+     - clock
+     - budget
+     - driver and load
+   * - ``pkt_data``, ``pkt_valid``, ``pkt_ready``, ``scan_in[7]``,
+       ``scan_out[7]``
+     - ``fabric_clk`` at 40 ns
+     - 20 ns (50%), in and out
+     - ``sg13g2_buf_4``, 20 fF (``pkt_ready`` 30 fF)
+   * - ``refresh_strobe``, ``code_data``, ``code_index``, ``code_valid``,
+       ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk`` at 40 ns
+     - 20 ns (50%), in and out
+     - ``sg13g2_buf_4``, 20 fF
+
+``pkt_ready`` and every core output come straight from a register. The
+Liberty views are those of the functional mode. ``scan_en`` and
+``test_mode`` have no arcs in them, since the mode holds them constant.
+
+A few of the Liberty arcs, as the chip's timer will read them (setup and hold
+of an input at the clock pin, clock-to-output at the budget's load, the worse
+of rise and fall):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 15 15 16
+
+   * - port
+     - arc
+     - slow
+     - typical
+     - fast
+   * - ``refresh_strobe``
+     - setup / hold
+     - -1.737 / 1.965
+     - -1.122 / 1.265
+     - -0.818 / 0.898
+   * - ``pkt_data[0]``
+     - setup / hold
+     - -0.229 / 0.475
+     - -0.176 / 0.319
+     - -0.135 / 0.228
+   * - ``pkt_valid``
+     - setup / hold
+     - 2.613 / -0.288
+     - 1.482 / -0.137
+     - 0.777 / -0.041
+   * - ``code_data[0]``
+     - clock-to-output, 20 fF
+     - 4.648
+     - 3.071
+     - 2.056
+   * - ``code_valid``
+     - clock-to-output, 20 fF
+     - 4.885
+     - 3.022
+     - 1.989
+   * - ``pkt_ready``
+     - clock-to-output, 30 fF
+     - 2.648
+     - 1.608
+     - 0.992
+
+All values are in ns. The negative setup times and long clock-to-output
+times are the insertion delay at work. The arcs carry no on-chip variation,
+so the chip's own derates apply to them as to any cell.
+
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous to both
+clocks. Each goes to a synchronizer of its own domain, so its domain enters
+and leaves reset at a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - value
+   * - minimum reset pulse
+     - 200 ns with both clocks running (23 core cycles, 10 fabric cycles),
+       for each reset
+   * - core domain out of reset
+     - at the second ``core_clk`` edge after ``core_rst_n`` rises
+   * - ``pkt_ready`` after the last reset rises
+     - within 12 fabric cycles
+
+A cold start goes as follows:
+
+#. Hold ``scan_en`` and ``test_mode`` at 0, and both resets low.
+#. Start both clocks and keep the resets low for at least 200 ns.
+#. Release the resets in any order.
+#. Wait for ``pkt_ready``, then send the table writes, the frame and its ARM.
+#. Strobe. A strobe before the ARM has been taken is ignored.
+
+The effect of each reset on its own, and what the host must resend, is given
+in the interface specification, section Resets.
+
+
+Latency
+-------
+
+Let n be the ``core_clk`` edge that samples ``refresh_strobe`` high. Code k
+(k = 0 to 255) is driven from edge n + 11 + k and sampled by the link at
+n + 12 + k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - figure
+     - cycles
+     - limit
+   * - strobe to first code sampled
+     - 12
+     - 14
+   * - strobe to last code sampled
+     - 267
+     - 280
+   * - shortest strobe period
+     - 266
+     - none
+
+The whole sign-off bench of the top measured 12 and 267 (commit adfaf65). The
+rules for when a strobe is accepted are given in the interface specification,
+section Strobe timing.
 
 
 Test
 ----
 
-The test ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-``scan_out[7:0]``. In functional operation ``scan_en`` and ``test_mode`` are
-held at 0. The block is timed in two modes:
+Every flip-flop is a scan flip-flop, and the chains are stitched by location,
+one clock domain to a chain. Chains 0 to 3 run through tiles 0 to 3, and
+each holds all of its tile's flip-flops. Chains 4 to 6 share the top's 3,040
+core registers and chain 7 holds its 536 fabric registers. The split of
+chains 4 to 6 is the one that the top's stitch of this layout lists
+(``build/top/scan_chains.tsv``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 22 18 18 42
 
-   * - mode
-     - settings
-   * - func
-     - ``core_clk`` 8.695 ns, ``fabric_clk`` 20 ns, ``scan_en`` = 0,
-       ``test_mode`` = 0
-   * - shift
-     - both clocks at 40 ns (25 MHz), ``scan_en`` = 1, ``test_mode`` = 1,
-       ``core_rst_n`` and ``fabric_rst_n`` held high
+   * - chain
+     - clock
+     - flip-flops
+     - contents
+   * - 0 to 3
+     - ``core_clk``
+     - 778 each
+     - tile 0 to tile 3
+   * - 4
+     - ``core_clk``
+     - 1,014
+     - the top's core domain
+   * - 5
+     - ``core_clk``
+     - 1,013
+     - the top's core domain
+   * - 6
+     - ``core_clk``
+     - 1,013
+     - the top's core domain
+   * - 7
+     - ``fabric_clk``
+     - 536
+     - the fabric domain
 
-With ``test_mode`` = 1 the reset pins bypass their synchronizers. There are
-eight chains. Chains 0 to 6 are clocked by ``core_clk`` (0 to 3 through the
-tiles) and chain 7 by ``fabric_clk``. The chain lengths are known once the
-chains have been stitched after placement.
+To shift, hold ``test_mode``, ``scan_en``, ``core_rst_n`` and ``fabric_rst_n``
+at 1 and run both clocks at 25 MHz (40 ns) or slower. ``scan_in[k]`` is
+sampled and ``scan_out[k]`` changes at the rising edge of the chain's clock.
+With ``test_mode`` = 1 the reset synchronizers pass their pins through, so no
+register is reset while the chains shift. A full load or unload of the
+longest chain takes 1,014 cycles (40.6 us at 25 MHz). Each chain starts and
+ends in its own domain, so the two clocks need no phase relation.
 
-
-Power
------
-
-The block has one supply, VDD at 1.2 V with VSS. Its grid ends on TopMetal2
-and TopMetal1, which cover the whole block, and the chip grid joins it there.
-Below them the top and the tiles have their straps on Metal5, and the tiles
-are joined from TopMetal1. Signals inside the block use Metal1 to Metal5. The
-joint on TopMetal2 must keep the kit's
-rule TM2.bR for wide lines that run side by side.
-
-The block's static IR drop is held to 3% of VDD from its power pins (1% in the
-tiles and 2% in the top), and the drop of the chip grid up to those pins adds
-to it.
+Only the shift mode is timed for test. A capture pulse with ``test_mode`` = 1
+and ``scan_en`` = 0 is covered by neither mode's constraints.
 
 
 Hand-off views
 --------------
 
-The hand-off views are listed below. The tile's are built today by
-``make tile-views`` into ``build/tile/views/`` (abstract, Liberty at the three
-corners, netlist, SPEF and SDC), with its GDS in ``build/tile/6_final.gds``.
-The routed top's GDS (with the tiles and SRAMs merged), netlist and SPEF at
-the three corners are built by ``make top-gds`` into ``build/top/``
-(``6_final.gds``, ``6_final.v``, ``6_final_CORNER.spef``). The top's own
-abstract and Liberty views are not built yet.
+``make views`` builds every view of both levels from their final databases,
+in about two minutes at two threads. ``make views-top`` and
+``make views-tile`` build one level. Neither restarts a stage of the flow:
+the final databases come from ``make top-gds`` and ``make tile-final``, and
+``make signoff`` runs ``make views`` after them.
+
+Views of ``bsc_top``, in ``build/views/bsc_top/``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 26 60
 
    * - view
-     - content
+     - file
+     - rests on
    * - GDS
-     - layout of ``bsc_top`` with its tiles
+     - ``bsc_top.gds``
+     - the routed top with the tiles' GDS, the kit's SRAM GDS and the kit's
+       cells merged. The kit's SRAM stream names its bit-cell kit cells
+       without drawing them, and the merge leaves them empty.
    * - LEF
-     - abstract with the outline, pins and blockages
+     - ``bsc_top.lef``
+     - the outline, pins and supply pins of the routed database, with
+       obstructions over the whole outline on every layer and no antenna
+       figures
    * - Liberty
-     - timing views at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C)
+     - ``bsc_top_slow.lib``, ``bsc_top_typ.lib``, ``bsc_top_fast.lib``
+     - the functional mode at each corner in a session of its own, with the
+       extracted parasitics, the kit's cell and SRAM views of that corner
+       and the tile's timing views. The SRAM's fast view is characterized at
+       -55 C beside the cells' -40 C. Arcs through the tiles (``scan_in`` and
+       ``scan_out`` of chains 0 to 3) rest on the tile's abstract Liberty and
+       are estimates.
    * - netlist
-     - gate-level Verilog of ``bsc_top`` and ``bsc_tile``
+     - ``bsc_top.v``
+     - the final database without fill, with ``bsc_tile`` and the SRAM as
+       instances
    * - SPEF
-     - extracted parasitics of each level
+     - ``bsc_top_slow.spef``, ``bsc_top_typ.spef``, ``bsc_top_fast.spef``
+     - OpenROAD's extraction with the platform's rules, which are nominal.
+       The slow and fast corners take 1.12 and 0.88 times the capacitance,
+       as sign-off does.
    * - SDC
-     - one constraint file for each mode (func, shift)
+     - ``bsc_top_func.sdc``, ``bsc_top_shift.sdc``
+     - each mode's constraints read at all three corners with the parasitics,
+       so that every port budget names its reference register in the layout
 
-Note that the kit's fast view of the SRAM macro is characterized at -55 C,
-not -40 C.
+Views of ``bsc_tile``, in ``build/views/bsc_tile/``, needed for a flat run or
+for LVS of the chip: ``bsc_tile.gds``, ``bsc_tile.lef``,
+``bsc_tile_CORNER.lib`` and ``bsc_tile_CORNER.spef`` for the three corners,
+``bsc_tile.v``, and ``bsc_tile_func.sdc`` and ``bsc_tile_shift.sdc``. The
+abstract and the Liberty views are the ones that the top was built with. The
+tile's Liberty views were written with an ideal edge at the tile's clock pin.
+
+The top's LEF and Liberty views are also committed under ``views/bsc_top/``,
+each marked as generated on its first line. The top's sign-off holds them
+equal to the ones that ``make views`` builds (``[[rebuilt]]``), so after a new
+layout they must be copied from ``build/views/bsc_top/`` and committed again.
+
+
+Open items
+----------
+
+The items below stand open in the sign-off of the top, each with the figure
+of its last run. They bear on the views as noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - item
+     - figure
+     - effect on the hand-off
+   * - flat timing, functional, slow
+     - setup -0.167 ns (TNS -0.468 ns) inside tile 3 behind its temperature
+       input. Flat, the top's registers are clocked 0.3 to 2.0 ns later than
+       the tiles' at the slow corner.
+     - none at the ports, but the block does not yet meet its period flat
+   * - flat timing, functional and shift, fast
+     - hold -0.101 ns (TNS -0.174 ns in the functional mode) at an SRAM
+       capture register's scan input
+     - as above, for hold
+   * - top design rules
+     - 14 pins over the slew limit (worst 3.44 ns against 2.507 ns) and 56
+       over the capacitance limit (worst 534 fF against 300 fF) at the slow
+       corner
+     - internal nets only
+   * - top antennas
+     - 10 nets over the antenna ratio after routing (worst 345 against 200,
+       on Metal2)
+     - internal nets only
+   * - recorded hold slack
+     - -1.905 ns recorded by the whole run before the shift mode bounded its
+       clock crossings. A timing-only run on the same layout reads +0.003 ns.
+     - none once recorded again
+   * - top utilization
+     - 44.9% after routing against 52%, which the SRAM block's size keeps out
+       of reach at 2.5:1
+     - none
+
+Every view above comes from a layout with these items open, and will be
+built again once the new floorplan is routed.
 
 
 Host
