@@ -154,21 +154,26 @@ if {$view in {func shift}} {
 
 # Timing model
 # Only this corner is loaded, or every view gets the slow clock-to-output.
-# write_timing_model counts an input's driving cell into every arc, so the
-# SDC is read with set_driving_cell turned into a no-op. The clock pins
-# get the transition that the sign-off driver gives them instead, which
-# the functional session has measured.
+# write_timing_model counts the SDC's driving cells into the input arcs and
+# its port loads into the output arcs, on top of the tables' own load index,
+# so the SDC is read with set_driving_cell and set_load turned into no-ops.
+# The clock pins get the transition that the sign-off driver gives them
+# instead, which the functional session has measured.
 if {![dict exists $corners $view]} {
     error "views: unknown view $view"
 }
 read_corner_views $view
 read_spef $build/6_final_$view.spef
 set ::clock_tree_built 1
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+foreach command {set_driving_cell set_load} {
+    rename $command sdc_$command
+    proc $command {args} {}
+}
 read_sdc constraints/bsc_top_func.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename sdc_$command $command
+}
 set_propagated_clock [all_clocks]
 
 set file [open $views/clock_edges.dict]
@@ -188,3 +193,21 @@ report_checks -path_delay min -digits 3 -format end -group_path_count 3
 write_timing_model -library_name bsc_top_$view -cell_name bsc_top $views/bsc_top_$view.lib
 mark_generated $views/bsc_top_$view.lib /* */
 puts "views: wrote $views/bsc_top_$view.lib"
+
+# Port arrivals to set beside the model's arcs
+# The model has no derates, so they are set to 1 here, and each port gets
+# the load of its budget.
+foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay
+    set_timing_derate $side 1.0 -net_delay
+}
+foreach {port load} {code_valid 0.020 code_data[0] 0.020 pkt_ready 0.030} {
+    set_load $load [get_ports $port]
+    set pin [sta::get_port_pin [get_ports $port]]
+    set arrivals {}
+    foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+        lappend arrivals [get_property $pin $property]
+    }
+    puts [format "views: %s arrival at %.0f fF without derates, %s corner: %.3f to %.3f ns" $port \
+        [expr {$load * 1000}] $view [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
