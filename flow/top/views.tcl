@@ -196,13 +196,18 @@ puts "views: wrote $views/bsc_top_$view.lib"
 
 # Port arrivals to set beside the model's arcs
 # The model has no derates, so they are set to 1 here, and each port gets
-# the load of its budget.
+# the load of its budget. A load set after the parasitics is timed wrongly
+# until they are read again.
 foreach side {-early -late} {
     set_timing_derate $side 1.0 -cell_delay
     set_timing_derate $side 1.0 -net_delay
 }
-foreach {port load} {code_valid 0.020 code_data[0] 0.020 pkt_ready 0.030} {
+set port_loads {code_valid 0.020 code_data[0] 0.020 pkt_ready 0.030}
+dict for {port load} $port_loads {
     set_load $load [get_ports $port]
+}
+read_spef $build/6_final_$view.spef
+dict for {port load} $port_loads {
     set pin [sta::get_port_pin [get_ports $port]]
     set arrivals {}
     foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
