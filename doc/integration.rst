@@ -12,7 +12,7 @@ so that they can run straight into the front-end link partition placed
 beside it.
 
 The figures on this page were read from the routed databases of commit
-cb52a4b's layout by ``make views`` at commit 83f0f3c, unless the text names
+cb52a4b's layout by ``make views`` at commit 75182dd, unless the text names
 another run. After a new layout, ``make views`` prints them again into
 ``build/views/bsc_top/views.txt``, and the Liberty files give the arcs.
 
@@ -351,23 +351,28 @@ of rise and fall):
      - 0.777 / -0.041
    * - ``code_data[0]``
      - clock-to-output, 20 fF
-     - 4.648
-     - 3.071
-     - 2.056
+     - 4.567
+     - 3.021
+     - 2.021
    * - ``code_valid``
      - clock-to-output, 20 fF
-     - 4.885
-     - 3.022
-     - 1.989
+     - 4.773
+     - 2.952
+     - 1.941
    * - ``pkt_ready``
      - clock-to-output, 30 fF
-     - 2.648
-     - 1.608
-     - 0.992
+     - 2.497
+     - 1.512
+     - 0.932
 
 All values are in ns. The negative setup times and long clock-to-output
-times are the insertion delay at work. The arcs carry no on-chip variation,
-so the chip's own derates apply to them as to any cell.
+times are the insertion delay at work. Each timing session of ``make views``
+also reads the arrival at ``code_data[0]``, ``code_valid`` and ``pkt_ready``
+at the budget's load, with the clocks propagated over the extracted
+parasitics. The Liberty arcs lie 2 to 11 ps below these arrivals (11 ps for
+``code_valid`` at the slow corner, 3 ps at the fast corner). The arcs carry
+no on-chip variation, so the chip's own derates apply to them as to any
+cell.
 
 
 Resets
@@ -515,8 +520,10 @@ Views of ``bsc_top``, in ``build/views/bsc_top/``:
      - ``bsc_top_slow.lib``, ``bsc_top_typ.lib``, ``bsc_top_fast.lib``
      - the functional mode at each corner in a session of its own, with the
        extracted parasitics, the kit's cell and SRAM views of that corner
-       and the tile's timing views. The SRAM's fast view is characterized at
-       -55 C beside the cells' -40 C. Arcs through the tiles (``scan_in`` and
+       and the tile's timing views. The SDC's driving cells and port loads
+       are left out, so that the chip's own drivers and loads count instead.
+       The SRAM's fast view is characterized at -55 C beside the cells'
+       -40 C. Arcs through the tiles (``scan_in`` and
        ``scan_out`` of chains 0 to 3) rest on the tile's abstract Liberty and
        are estimates.
    * - netlist
@@ -537,8 +544,9 @@ Views of ``bsc_tile``, in ``build/views/bsc_tile/``, needed for a flat run or
 for LVS of the chip: ``bsc_tile.gds``, ``bsc_tile.lef``,
 ``bsc_tile_CORNER.lib`` and ``bsc_tile_CORNER.spef`` for the three corners,
 ``bsc_tile.v``, and ``bsc_tile_func.sdc`` and ``bsc_tile_shift.sdc``. The
-abstract and the Liberty views are the ones that the top was built with. The
-tile's Liberty views were written with an ideal edge at the tile's clock pin.
+abstract and the Liberty views are the ones that the top was built with.
+They were written with an ideal edge at the tile's clock pin and with the
+tile's 20 fF port load counted into every ``code_data`` arc.
 
 The top's LEF and Liberty views are also committed under ``views/bsc_top/``,
 each marked as generated on its first line. The top's sign-off holds them
