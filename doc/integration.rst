@@ -492,7 +492,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view of both levels from their final databases,
-in about two minutes at two threads. ``make views-top`` and
+in about two and a half minutes at two threads. ``make views-top`` and
 ``make views-tile`` build one level. Neither restarts a stage of the flow:
 the final databases come from ``make top-gds`` and ``make tile-final``, and
 ``make signoff`` runs ``make views`` after them.

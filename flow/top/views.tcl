@@ -108,11 +108,13 @@ if {$view eq "lef"} {
         }
         set straps [lsort -integer -index 2 $straps]
         lassign [lindex $straps 0] layer x0 y0 x1 y1
-        lassign [lindex $straps 1] - - second_y
-        puts [format "views: supply %s on %s: %d straps %.2f um wide from x %.2f to %.2f um, first at y %.2f um, pitch %.2f um" \
+        set pitch none
+        if {[llength $straps] > 1} {
+            set pitch [format "%.2f um" [expr {([lindex $straps 1 2] - $y0) / double($dbu)}]]
+        }
+        puts [format "views: supply %s on %s: %d straps %.2f um wide from x %.2f to %.2f um, first at y %.2f um, pitch %s" \
             [$bterm getName] $layer [llength $straps] [expr {($y1 - $y0) / double($dbu)}] \
-            [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-            [expr {($second_y - $y0) / double($dbu)}]]
+            [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] $pitch]
     }
     exit
 }
