@@ -21,3 +21,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 58% utilization, from the routed cell area at RTL freeze:
+# 105,228 um2 / 0.58 = 181,428 um2 of core, 750 x 241.92 um on 64 rows,
+# 759.6 x 249.5 um with the margins.
+[[goal]]
+figure = "die_area_um2"
+max = 190000

@@ -79,3 +79,12 @@ max = 280
 [[goal]]
 figure = "bench_first_code_cycles"
 max = 14
+
+# Outline at 52% utilization of the core less the tile and SRAM outlines,
+# from the routed cell area at RTL freeze: 400,220 um2 / 0.52 + 1,969,617 um2
+# of outlines with the tile as built
+# = 2,739,271 um2 of core, 2,626 x 1,043 um, 2,645 x 1,058 um (2.5:1) with
+# the margins.
+[[goal]]
+figure = "die_area_um2"
+max = 2800000

@@ -58,12 +58,11 @@ set margin_y $row_height
 
 # Width
 # The flip-flops become scan flip-flops after this stage (about 30% more
-# area each), and the tree, repair, hold buffers and antenna cells add about
-# 13% more, as measured on the first routed tile. The core holds all of that
-# at 58% utilization less half a point. Sized for exactly 58%, global route
-# overflowed by 13 on Metal3 beside the input pins at the west edge.
+# area each), and the tree, repair, hold buffers and antenna cells add
+# 12.4% more: the routed tile at RTL freeze had 105,228 um2 of cells against
+# 93,640 um2 of this estimate. The core is sized for 58% of that routed area.
 set scan_growth 0.30
-set later_growth 0.14
+set later_growth 0.124
 set utilization 0.58
 set placed_area [expr {(1 + $later_growth) * ($cell_area + $scan_growth * $flop_area)}]
 set core_width [expr {$site_width * ceil($placed_area / $utilization / $core_height / $site_width)}]
