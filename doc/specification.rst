@@ -452,16 +452,38 @@ tiles as tall as that height allows and no taller, since at 2.5:1 every
 extra micron of height adds 2.5 um of width that only the spine would take.
 
 The first global route of the top then showed where the tracks run short,
-and three sizes changed. The gap between the SRAM columns is a 60 um
+and two sizes changed. The gap between the SRAM columns is a 60 um
 chimney, because about 190 nets join the south strip and the two SRAM
 channels (the write bus to all eight halves, the read address and step
 control, and the reset, clock and scan nets). With a 20 um gap the router
 left about 3,700 edges of overflow on wires sent straight across the
 SRAMs. Each SRAM channel has 30% more rows than its cells need, because it
 also carries both lanes' 64-bit buses past the pin fields of the east
-SRAMs, where a 16-row channel overflowed by up to 5 of 23 tracks. The tile
-takes the 13% growth measured on its first route, which makes it 27 um
-narrower and gives that width to the spine.
+SRAMs, where a 16-row channel overflowed by up to 5 of 23 tracks.
+
+At RTL freeze the routed cell areas gave the outlines at the targets: the
+tile at 58% (105,228 um2 of cells, 750 x 241.92 um of core) and the top at
+52%, which needs a die of at most about 2,800,000 um2. The tile is built at
+that size. Its core width takes the 12.4% growth measured from the scan
+estimate at the floorplan to the routed tile.
+
+The top at 52% does not route. Two outlines within 2,800,000 um2 (a
+275-row core with three-row tile channels, 171.5 um and then 183.5 um of
+spine and a 122.94 um south strip) overflowed by 10,806 and 5,691 edges at
+placement, in the spine, in the south strip and wherever their nets spilled
+over the macros. The run record of the top's outline gives the figures.
+The sizes are therefore derived from what routed:
+
+* The south strip holds its cells at 60% after the scan swap, plus a row
+  of halo on each side. At 72.5% it overflowed, and at 59% it routed.
+* The core is as tall as the SRAM block and the south strip, in whole
+  rows. The tiles share the rows left beside their stack as channels
+  (18.90 um, five rows, against the 30 um limit).
+* The spine holds its 312 nets on half of the Metal2 and Metal4 tracks
+  (149.8 um) and its cells at 40% (209.8 um). At 50% it overflowed, and at
+  about 38% it routed.
+* The die is 2.5 times its height, and the spine takes the width that the
+  SRAM block, a tile and the aligner column leave.
 
 .. list-table::
    :header-rows: 1
@@ -470,30 +492,28 @@ narrower and gives that width to the spine.
    * - figure
      - as built
    * - tile core (64 rows, 8 a code slot)
-     - 760.80 x 241.92 um
+     - 750.24 x 241.92 um
    * - tile outline
-     - 770.40 x 249.48 um
-   * - tile stack, with 22.68 um channels (6 rows)
-     - 4 x 249.48 + 3 x 22.68 = 1,065.96 um
+     - 759.84 x 249.48 um (189,565 um2)
    * - SRAM block (60 um chimney, 75.60 um channels)
      - 1,628.96 x 916.56 um
-   * - south strip
-     - 1,065.96 - 916.56 = 149.40 um
-   * - spine (needs 167 um)
-     - 222.40 um
+   * - south strip (needs 144.51 um)
+     - 145.62 um
+   * - core height, 281 rows
+     - 916.56 + 145.62 = 1,062.18 um
+   * - tile stack, with 18.90 um channels (5 rows)
+     - 4 x 249.48 + 3 x 18.90 = 1,054.62 um
+   * - spine (needs 209.76 um)
+     - 223.36 um
    * - aligner column
      - 61.92 um
    * - die at 2.5:1
-     - 2,702.88 x 1,081.08 um
-   * - top utilization at placement
-     - 320,300 um2 over 891,100 um2, 35.9%
-   * - top utilization after routing
-     - about 400,000 um2 over 891,100 um2, 44.9%
+     - 2,693.28 x 1,077.30 um (2,901,490 um2)
 
-Even the narrowest core that holds these blocks at this height (1,628.96 +
-167 + 770.40 + 61.92 = 2,628 um wide) would leave 832,000 um2 beside the
-macros and put the routed top at about 48%, so 52% stays out of reach while
-the SRAM block keeps its size, and the figure is listed pending.
+The die is 3.6% over the 2,800,000 um2 goal and the top's utilization
+stays under 52%, so both stand pending. A spine of 210 um and a south strip
+of 145 um beside the fixed SRAM block need at least about 2,887,000 um2,
+whatever the aspect ratio.
 
 
 Power grid

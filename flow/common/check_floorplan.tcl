@@ -223,8 +223,18 @@ if {$level eq "bsc_tile"} {
     # Outline
     set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
     item aspect [expr {abs($aspect - 2.5) <= 0.05}] [format "%.3f:1 (%.1f x %.1f um)" $aspect [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
-    item utilization [expr {$utilization >= 52.0}] \
-        [format "%.1f%% of the core less the tile and SRAM outlines (target 52%%)" $utilization]
+    # Utilization
+    # 52% binds the routed top. The routed top at RTL freeze had 25% more
+    # cell area than placed (400,220 against 320,262 um2) from the trees,
+    # repair, hold buffers and antenna cells, so 52% routed reads 41.6%
+    # placed, and the placed figure may lie a point either side of that.
+    if {$stage eq "final"} {
+        item utilization [expr {abs($utilization - 52.0) <= 1.0}] \
+            [format "%.1f%% of the core less the tile and SRAM outlines (target 52%% within 1 point)" $utilization]
+    } else {
+        item placed_utilization [expr {abs($utilization - 41.6) <= 1.0}] \
+            [format "%.1f%% of the core less the tile and SRAM outlines (41.6%% within 1 point before the tree)" $utilization]
+    }
 
     # Macros
     set srams {}

@@ -70,16 +70,18 @@ set sram_block_x1 [expr {$core_x0 + $sram_block_width}]
 set south_y1 [dict get $row_bottom 0]
 
 # Tile stack
-# Tile 0 at the south, each tile one pitch of tile and channel above the
-# last, the stack against the aligner column at the east.
+# Tile 0 at the south, one free row below it, each tile one pitch of tile
+# and channel above the last, the stack against the aligner column at the
+# east.
 set tile_x [expr {$core_x1 - $aligner_width - $tile_width}]
 set tile_pitch [expr {$tile_height + $tile_channel}]
+set stack_y0 [expr {$core_y0 + ($core_height - $stack_height) / 2}]
 set placed_tiles 0
 foreach inst [instances_of bsc_tile] {
     if {![regexp {u_tile\\?\[(\d)\\?\]} [$inst getName] -> lane]} {
         error "tile [$inst getName] has no lane number"
     }
-    place_macro -macro_name [$inst getName] -location [list $tile_x [expr {$core_y0 + $lane * $tile_pitch}]] \
+    place_macro -macro_name [$inst getName] -location [list $tile_x [expr {$stack_y0 + $lane * $tile_pitch}]] \
         -orientation R0 -exact
     incr placed_tiles
 }
@@ -98,7 +100,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # soft blockages, so that the placer leaves room for the wires turning in.
 set mouth 20.0
 for {set lane 0} {$lane < 3} {incr lane} {
-    set y0 [expr {$core_y0 + $lane * $tile_pitch + $tile_height}]
+    set y0 [expr {$stack_y0 + $lane * $tile_pitch + $tile_height}]
     set y1 [expr {$y0 + $tile_channel}]
     create_blockage -region [list $tile_x $y0 [expr {$tile_x + $tile_width}] $y1]
     create_blockage -soft -region [list [expr {$tile_x - $mouth}] [expr {$y0 - $halo_y}] $tile_x [expr {$y1 + $halo_y}]]
@@ -174,7 +176,7 @@ foreach port [get_ports code_index*] {
     lappend status_pins [get_full_name $port]
 }
 lappend status_pins code_valid
-set middle [expr {$core_y0 + 2 * $tile_pitch - $tile_channel / 2}]
+set middle [expr {$stack_y0 + 2 * $tile_pitch - $tile_channel / 2}]
 set status_pitch [expr {$tile_channel / ([llength $status_pins] + 1)}]
 set position 0
 foreach name [lsort -dictionary $status_pins] {

@@ -156,14 +156,32 @@ foreach tile [instances_of bsc_tile] {
 
 # The decoder, which writes into every SRAM channel, goes to the corner at
 # the foot of the spine, and the taper table west of it. The FIFO keeps the
-# west end by the packet pins.
-set corner_width 320.0
-set taper_width 600.0
+# west end by the packet pins. Each box takes the share of the strip's width
+# that its cells have of the strip's cells, so the strip fills evenly.
+proc cell_area {instances} {
+    set area 0.0
+    foreach inst $instances {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    return $area
+}
 set strip_top [expr {$sram_south - $halo_y}]
-guide_into spine_corner [cells_named u_pkt_decoder/*] \
-    [expr {$sram_east - $corner_width}] [expr {$core_south + $halo_y}] $sram_east $strip_top
-guide_into taper [cells_named u_taper_table/*] [expr {$sram_east - $corner_width - $taper_width}] \
-    [expr {$core_south + $halo_y}] [expr {$sram_east - $corner_width}] $strip_top
+set strip_bottom [expr {$core_south + $halo_y}]
+set sram_west [expr {[[$block getCoreArea] xMin] / 1000.0}]
+set decoder_cells [cells_named u_pkt_decoder/*]
+set taper_cells [cells_named u_taper_table/*]
+set strip_area 0.0
+foreach unit {u_pkt_fifo u_pkt_decoder u_refresh_ctrl u_taper_table u_core_reset_sync u_fabric_reset_sync} {
+    set strip_area [expr {$strip_area + [cell_area [cells_named $unit/*]]}]
+}
+set strip_density [expr {$strip_area / ($sram_east - $sram_west) / ($strip_top - $strip_bottom)}]
+set corner_width [expr {[cell_area $decoder_cells] / $strip_density / ($strip_top - $strip_bottom)}]
+set taper_width [expr {[cell_area $taper_cells] / $strip_density / ($strip_top - $strip_bottom)}]
+puts [format "top: south strip cells %.0f um2 at %.1f%% of the strip" $strip_area [expr {100 * $strip_density}]]
+guide_into spine_corner $decoder_cells [expr {$sram_east - $corner_width}] $strip_bottom $sram_east $strip_top
+guide_into taper $taper_cells [expr {$sram_east - $corner_width - $taper_width}] $strip_bottom \
+    [expr {$sram_east - $corner_width}] $strip_top
 
 # Second pass around the guided groups, then legal places before repair
 global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
