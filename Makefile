@@ -13,10 +13,12 @@ SIGNOFF_CORES := 8
 # Landing checks
 # The function checks of both levels, the tile through placement, the top
 # through placement, the early sign-off of each placed level, and the
-# floorplan targets of both. The top is placed against the routed tile's
-# views, so the tile is routed on the way.
-.PHONY: ci ci-function ci-floorplan
-ci: ci-function ci-tile tile-views ci-top ci-floorplan
+# floorplan targets of both. The top is placed in a folder of its own
+# against the placed tile's abstract, whose timing is an estimate, so that
+# the tile need not be routed first.
+CI_TOP_BUILD := build/ci/top
+.PHONY: ci ci-function ci-floorplan ci-top-abstract
+ci: ci-function ci-tile ci-top-abstract ci-floorplan
 	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
@@ -25,10 +27,14 @@ ci-function:
 	signoff run signoff/bsc_tile.toml --only lock,design,bench,mutants,coverage \
 		--out build/ci/bsc_tile -j $(SIGNOFF_CORES)
 
-ci-floorplan: build/tile/5_place.odb build/top/3_place.odb
+ci-top-abstract: tile-abstract
+	@$(MAKE) --no-print-directory ci-top TOP_BUILD=$(CI_TOP_BUILD) TOP_TILE_DIR=build/tile/abstract
+
+ci-floorplan: build/tile/5_place.odb
+	test -f $(CI_TOP_BUILD)/3_place.odb
 	LEVEL=bsc_tile STAGE=place ODB=build/tile/5_place.odb \
 		openroad -no_init -no_splash -exit flow/common/check_floorplan.tcl
-	LEVEL=bsc_top STAGE=place ODB=build/top/3_place.odb \
+	LEVEL=bsc_top STAGE=place ODB=$(CI_TOP_BUILD)/3_place.odb \
 		openroad -no_init -no_splash -exit flow/common/check_floorplan.tcl
 
 # Full sign-off

@@ -21,6 +21,7 @@ TILE_ORFS_RESULTS := $(TILE_BUILD)/orfs/results/ihp-sg13g2/bsc_tile
 TILE_ORFS_REPORTS := $(TILE_BUILD)/orfs/reports/ihp-sg13g2/bsc_tile
 TILE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TILE_VIEWS := $(foreach view,bsc_tile.lef bsc_tile_slow.lib bsc_tile_typ.lib bsc_tile_fast.lib,$(TILE_BUILD)/views/$(view))
+TILE_ABSTRACT := $(foreach view,bsc_tile.lef bsc_tile_slow.lib bsc_tile_typ.lib bsc_tile_fast.lib,$(TILE_BUILD)/abstract/$(view))
 
 # One of our stages, with its log and no half-written database on failure
 define tile_stage
@@ -33,7 +34,7 @@ endef
 .PHONY: tile-synth tile-synth-beams2 tile-floorplan tile-scan tile-pdn tile-place \
 	tile-bitslice tile-image tile-early ci-tile clean-tile \
 	tile-stitch tile-cts tile-grt tile-route tile-fill tile-gds tile-views \
-	tile-final-bitslice tile-final-image tile-final tile-signoff
+	tile-final-bitslice tile-final-image tile-final tile-signoff tile-abstract
 tile-synth: $(TILE_BUILD)/synth.v
 tile-synth-beams2: $(TILE_BUILD)/reports/1_synth_beams2.txt
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -51,6 +52,7 @@ tile-route: $(TILE_BUILD)/6_4_route.odb
 tile-fill: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)
+tile-abstract: $(TILE_ABSTRACT)
 tile-final-bitslice: $(TILE_BUILD)/reports/6_final_bitslice.rpt
 tile-final-image: $(TILE_BUILD)/images/6_final.png
 tile-final: tile-gds tile-views tile-final-bitslice tile-final-image
@@ -80,6 +82,7 @@ $(TILE_BUILD)/stamps/route.sha: $(TILE_BUILD)/6_3_grt.odb flow/tile/route.tcl $(
 $(TILE_BUILD)/stamps/fill.sha: $(TILE_BUILD)/6_4_route.odb flow/tile/final.tcl $(TILE_COMMON) $(TILE_SDC)
 $(TILE_BUILD)/stamps/gds.sha: $(TILE_BUILD)/6_final.def flow/tile/gds_check.py
 $(TILE_BUILD)/stamps/views.sha: $(TILE_BUILD)/6_final.odb flow/tile/views.tcl $(TILE_SDC)
+$(TILE_BUILD)/stamps/abstract.sha: $(TILE_BUILD)/5_place.odb flow/tile/abstract.tcl $(TILE_SDC)
 $(TILE_BUILD)/stamps/final_bitslice.sha: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/bitslice_sites.tsv flow/tile/bitslice_report.tcl
 $(TILE_BUILD)/stamps/final_image.sha: $(TILE_BUILD)/6_final.def flow/common/layout_image.py
 $(TILE_BUILD)/stamps/signoff.sha: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds signoff/bsc_tile.toml signoff/bsc_tile.limits.toml designs/bsc_tile.json $(TILE_SDC) $(TILE_RTL)
@@ -193,6 +196,18 @@ $(TILE_VIEWS) &: $(TILE_BUILD)/stamps/views.sha
 		grep -h '^views:' $(TILE_BUILD)/logs/6_views_$$view.log; \
 	done
 	@for corner in slow typ fast; do cp $(TILE_BUILD)/6_final_$$corner.spef $(TILE_BUILD)/views/bsc_tile_$$corner.spef; done
+
+# Placed tile's abstract
+# The landing check places the top against these views, whose timing is an
+# estimate (ideal clock, placement wires), so that the tile need not be
+# routed first.
+$(TILE_ABSTRACT) &: $(TILE_BUILD)/stamps/abstract.sha
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/abstract
+	@echo "tile: placed abstract"
+	@for view in lef slow typ fast; do \
+		TILE_VIEW=$$view $(TILE_OPENROAD) flow/tile/abstract.tcl > $(TILE_BUILD)/logs/5_abstract_$$view.log 2>&1 || \
+			{ tail -n 40 $(TILE_BUILD)/logs/5_abstract_$$view.log; rm -f $(TILE_ABSTRACT); exit 1; }; \
+	done
 
 $(TILE_BUILD)/reports/6_final_bitslice.rpt: $(TILE_BUILD)/stamps/final_bitslice.sha
 	@echo "tile: bit-slice report, routed"

@@ -20,14 +20,17 @@ TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/bsc_top
 # The routed tile's abstract and its Liberty at each corner, from make
 # tile-views. Each stage that reads them hashes them into its stamp, but
 # they are no prerequisite, so that the top never restarts a tile stage by
-# itself. A missing view stops the stamp.
-TOP_TILE_VIEWS := $(foreach view,bsc_tile.lef bsc_tile_slow.lib bsc_tile_typ.lib bsc_tile_fast.lib,build/tile/views/$(view))
+# itself. A missing view stops the stamp. The landing check sets both
+# folders to place the top against the placed tile's abstract.
+TOP_TILE_DIR := build/tile/views
+TOP_TILE_VIEWS := $(foreach view,bsc_tile.lef bsc_tile_slow.lib bsc_tile_typ.lib bsc_tile_fast.lib,$(TOP_TILE_DIR)/$(view))
+TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD) TILE_VIEWS_DIR=$(TOP_TILE_DIR)
 
 # Run a stage's openroad script with its log, and keep no half-written output
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "top: $(1)"
-	@QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 || \
+	@QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 || \
 		{ tail -n 40 $(TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1; }
 	@grep -h '^top:' $(TOP_BUILD)/logs/$(2).log || true
 endef
@@ -60,9 +63,10 @@ $(TOP_BUILD)/stamps/synth_beams2.sha: flow/top/config.mk flow/top/synth_canonica
 $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/settings.tcl flow/top/load.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/top/pdn.tcl flow/top/settings.tcl flow/top/load.tcl \
 	flow/common/scan_swap.tcl flow/common/reports.tcl flow/common/corners.tcl $(TOP_SDC)
-$(TOP_BUILD)/stamps/synth.sha $(TOP_BUILD)/stamps/synth_beams2.sha: STAMP_FILES = build/tile/views/bsc_tile.lef
+$(TOP_BUILD)/stamps/synth.sha $(TOP_BUILD)/stamps/synth_beams2.sha: STAMP_FILES = $(TOP_TILE_DIR)/bsc_tile.lef
 $(TOP_BUILD)/stamps/floorplan.sha $(TOP_BUILD)/stamps/place.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
 $(TOP_BUILD)/stamps/early.sha: $(TOP_BUILD)/3_place.odb signoff/bsc_top.toml signoff/bsc_top.limits.toml design.json $(TOP_SDC) $(TOP_RTL)
+$(TOP_BUILD)/stamps/early.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
 TOP_BACK := flow/top/load.tcl flow/common/reports.tcl flow/common/corners.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/stitch.sha: $(TOP_BUILD)/3_place.odb flow/top/stitch.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_BACK)
@@ -88,7 +92,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sha
 	@$(TOP_ORFS) FLOW_VARIANT=beams4 clean_synth > $(TOP_BUILD)/logs/1_synth.log 2>&1
 	@$(TOP_ORFS) FLOW_VARIANT=beams4 $(abspath $(TOP_ORFS_RESULTS))/beams4/1_2_yosys.v \
 		>> $(TOP_BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
-	@NETLIST=$(TOP_ORFS_RESULTS)/beams4/1_2_yosys.v $(TOP_OPENROAD) flow/top/synth_count.tcl \
+	@NETLIST=$(TOP_ORFS_RESULTS)/beams4/1_2_yosys.v $(TOP_ENV) $(TOP_OPENROAD) flow/top/synth_count.tcl \
 		> $(TOP_BUILD)/reports/1_synth.txt 2>&1 || { cat $(TOP_BUILD)/reports/1_synth.txt; exit 1; }
 	@grep -h '^top:' $(TOP_BUILD)/reports/1_synth.txt
 	cp $(TOP_ORFS_RESULTS)/beams4/1_2_yosys.v $@
@@ -103,7 +107,7 @@ $(TOP_BUILD)/reports/1_synth_beams2.txt: $(TOP_BUILD)/stamps/synth_beams2.sha
 		> $(TOP_BUILD)/logs/1_synth_beams2.log 2>&1
 	@$(TOP_ORFS) CONFIG_PKG=$(abspath $(TOP_BUILD)/beams2/bsc_config_pkg.sv) FLOW_VARIANT=beams2 $(abspath $(TOP_ORFS_RESULTS))/beams2/1_2_yosys.v \
 		>> $(TOP_BUILD)/logs/1_synth_beams2.log 2>&1 || { tail -n 40 $(TOP_BUILD)/logs/1_synth_beams2.log; exit 1; }
-	@NETLIST=$(TOP_ORFS_RESULTS)/beams2/1_2_yosys.v $(TOP_OPENROAD) flow/top/synth_count.tcl > $@.log 2>&1 || \
+	@NETLIST=$(TOP_ORFS_RESULTS)/beams2/1_2_yosys.v $(TOP_ENV) $(TOP_OPENROAD) flow/top/synth_count.tcl > $@.log 2>&1 || \
 		{ cat $@.log; rm -f $@.log; exit 1; }
 	@mv $@.log $@
 	@grep -h '^top:' $@
@@ -119,7 +123,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.sha
 $(TOP_BUILD)/reports/signoff_early.txt: $(TOP_BUILD)/stamps/early.sha
 	@echo "top: signoff --early"
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	@signoff run signoff/bsc_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/3_place.odb --out $(TOP_BUILD)/signoff_early \
+	@signoff run signoff/bsc_top.toml -j $(TOP_THREADS) -D top_build=$(TOP_BUILD) -D tile_views=$(TOP_TILE_DIR) \
+		--early $(TOP_BUILD)/3_place.odb --out $(TOP_BUILD)/signoff_early \
 		> $(TOP_BUILD)/logs/signoff_early.log 2>&1 || { cat $(TOP_BUILD)/logs/signoff_early.log; rm -f $@; exit 1; }
 	@tail -n 1 $(TOP_BUILD)/logs/signoff_early.log | tee $@
 

@@ -5,10 +5,16 @@ design = "design.json"
 # drc and lvs of the whole die take several times a tile's run.
 patience = 4
 
+# The landing check places the top in a folder of its own against the
+# placed tile's abstract, and passes both folders with -D.
+[vars]
+top_build = "build/top"
+tile_views = "build/tile/views"
+
 [files]
-synth = "build/top/synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +31,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # The routed tile's views, each Liberty corner written in a session of its own
 [[macro]]
 name = "bsc_tile"
-lef = "build/tile/views/bsc_tile.lef"
+lef = "$tile_views/bsc_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/views/bsc_tile_slow.lib", typical = "build/tile/views/bsc_tile_typ.lib", fast = "build/tile/views/bsc_tile_fast.lib" }
+lib = { slow = "$tile_views/bsc_tile_slow.lib", typical = "$tile_views/bsc_tile_typ.lib", fast = "$tile_views/bsc_tile_fast.lib" }
 report = "build/tile/signoff/report.json"
 
 # Scan

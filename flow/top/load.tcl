@@ -3,9 +3,19 @@
 source flow/common/corners.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set build build/top
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Build folders
+# The landing check places the top in a folder of its own, against the
+# placed tile's abstract, and make passes both folders in.
+set build build/top
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+    set build $::env(TOP_BUILD_DIR)
+}
 set tile_views build/tile/views
+if {[info exists ::env(TILE_VIEWS_DIR)]} {
+    set tile_views $::env(TILE_VIEWS_DIR)
+}
 
 proc read_top_lefs {} {
     global platform sram tile_views

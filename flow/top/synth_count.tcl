@@ -11,7 +11,7 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
 
 # The tile needs a master to link, and its abstract is enough.
-read_lef build/tile/views/bsc_tile.lef
+read_lef $::env(TILE_VIEWS_DIR)/bsc_tile.lef
 read_verilog $netlist
 link_design bsc_top
 

@@ -123,11 +123,15 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit. The test command, which
 It runs the function checks of both levels (design, bench, mutants and
 coverage), synthesis through placement of the tile and of the top with the
 early sign-off check of each, and the floorplan target check of both placed
-levels. Other targets: `make tile-final` (tile to GDS and views),
-`make tile-signoff` (whole sign-off of the tile), `make top-gds` (top to
-GDS, through two ECO rounds on the routed database), `make top-signoff`,
-`make own-checks` (the project's own scripts) and `make signoff`, which
-runs all of them.
+levels. The top is placed there in `build/ci/top` against an abstract and
+Liberty written from the placed tile (`make tile-abstract`), whose timing is
+an estimate (ideal clock, placement wires), so that the landing check need
+not route the tile. Other targets: `make tile-final` (tile to GDS and its
+views for the top), `make tile-signoff` (whole sign-off of the tile),
+`make top-gds` (top to GDS, through two ECO rounds on the routed database),
+`make views` (the hand-off views of both levels, listed in the integration
+notes), `make top-signoff`, `make own-checks` (the project's own scripts)
+and `make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
 
