@@ -164,8 +164,17 @@ if {[catch {
     result [expr {[llength $unclocked] == 0}] "$item clocked registers" \
         "[llength $unclocked] register clock pins without one clock[expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]"
 
+    # Clock budgets
+    # The spread and the insertion cover every register of both levels. The
+    # offset between the tiles' mean arrival and the top's moves the port
+    # reference of flat timing by about half of it, since the SDC's mean
+    # then counts the tiles' registers too.
+    set spread_budget 0.52
+    set insertion_budget 4.0
+    set offset_budget 0.10
     dict for {clock entries} $arrivals {
         set figure {}
+        set means [dict create]
         foreach level {tiles top all} {
             set times {}
             foreach entry $entries {
@@ -178,10 +187,20 @@ if {[catch {
             }
             set low [tcl::mathfunc::min {*}$times]
             set high [tcl::mathfunc::max {*}$times]
-            lappend figure [format "%s %d registers %.3f to %.3f ns, spread %.3f" \
-                $level [llength $times] $low $high [expr {$high - $low}]]
+            dict set means $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            lappend figure [format "%s %d registers %.3f to %.3f ns, mean %.3f, spread %.3f" \
+                $level [llength $times] $low $high [dict get $means $level] [expr {$high - $low}]]
         }
-        result 1 "$item $clock insertion" "[expr {$side eq "max" ? "late" : "early"}] arrival, [join $figure {; }]"
+        set edge [expr {$side eq "max" ? "late" : "early"}]
+        result [expr {$high - $low <= $spread_budget}] "$item $clock spread" \
+            [format "%s arrival, %s; budget %.2f ns" $edge [join $figure {; }] $spread_budget]
+        result [expr {$high <= $insertion_budget}] "$item $clock insertion" \
+            [format "latest %s arrival %.3f ns, budget %.2f ns" $edge $high $insertion_budget]
+        if {[dict exists $means tiles] && [dict exists $means top]} {
+            set offset [expr {[dict get $means tiles] - [dict get $means top]}]
+            result [expr {abs($offset) <= $offset_budget}] "$item $clock level offset" \
+                [format "tiles' mean %+.3f ns from the top's, budget %.2f ns" $offset $offset_budget]
+        }
     }
 
     # Tool reports, for the log

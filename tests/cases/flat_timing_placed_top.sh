@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Bad input for flat_timing.tcl: the top as placed, with no clock tree and
-# with parasitics estimated from placement, which misses setup and hold
+# with parasitics estimated from placement, which misses setup and hold and
+# puts the clock arrival over the spread, insertion and offset budgets
 
 set -u
 
@@ -18,5 +19,13 @@ for corner in slow fast; do
         timeout 3600 sta -threads 3 -no_init -no_splash -exit flow/checks/flat_timing.tcl \
         > $folder/flat_func_$corner.log 2>&1 || status=1
     grep -E '^(PASS|FAIL) ' $folder/flat_func_$corner.log
+
+    # Each clock budget must fail on its own as well
+    for budget in spread insertion "level offset"; do
+        if ! grep -qE "^FAIL flat func $corner core_clk $budget:" $folder/flat_func_$corner.log; then
+            echo "the core_clk $budget budget did not fail at the $corner corner"
+            exit 0
+        fi
+    done
 done
 exit $status
