@@ -12,13 +12,71 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+
+# Floorplan
+# Every place of the tree comes from the macros, the core and the clock
+# port, so that the tree follows the floorplan when it changes.
+proc bounds {instances} {
+    set boxes {}
+    foreach inst $instances {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+            [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+    return $boxes
+}
+
+# Gaps between the rows of a stack of boxes, as {bottom top} pairs
+proc gaps {boxes} {
+    set rows {}
+    foreach box [lsort -real -index 1 $boxes] {
+        lassign $box - bottom - top
+        if {[llength $rows] && $bottom <= [lindex $rows end 1] + 0.01} {
+            lset rows end 1 [expr {max([lindex $rows end 1], $top)}]
+        } else {
+            lappend rows [list $bottom $top]
+        }
+    }
+    set found {}
+    for {set i 1} {$i < [llength $rows]} {incr i} {
+        lappend found [list [lindex $rows [expr {$i - 1}] 1] [lindex $rows $i 0]]
+    }
+    return $found
+}
+
+proc column {boxes index} {
+    return [lmap box $boxes {lindex $box $index}]
+}
+
+set sram_boxes [bounds [instances_of $sram]]
+set tile_boxes [bounds [instances_of bsc_tile]]
+if {[llength $sram_boxes] != 8 || [llength $tile_boxes] != 4} {
+    error "cts: [llength $sram_boxes] SRAMs and [llength $tile_boxes] tiles found, not 8 and 4"
+}
+set sram_south [tcl::mathfunc::min {*}[column $sram_boxes 1]]
+set sram_east [tcl::mathfunc::max {*}[column $sram_boxes 2]]
+set tile_west [tcl::mathfunc::min {*}[column $tile_boxes 0]]
+set tile_east [tcl::mathfunc::max {*}[column $tile_boxes 2]]
+set sram_channels [gaps $sram_boxes]
+set tile_channels [gaps $tile_boxes]
+
+# The chimney between the SRAM columns splits the block into a west and
+# an east half.
+set column_edges [lsort -real -unique [column $sram_boxes 2]]
+set sram_split [expr {([lindex $column_edges 0] + [lindex [lsort -real -unique [column $sram_boxes 0]] end]) / 2}]
+
+set spine_x [expr {($sram_east + $tile_west) / 2}]
+set clock_port [$block findBTerm core_clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
+set port_y [expr {[$port_box yMax] / 1000.0 + 4.0}]
+puts [format "cts: spine %.1f to %.1f um, trunk at x %.1f, %d SRAM channels, %d tile channels, SRAM halves split at x %.1f" \
+    $sram_east $tile_west $spine_x [llength $sram_channels] [llength $tile_channels] $sram_split]
 
 # Macro clock pins
-# The SRAM and tile clock pins come off core_clk before the tree is built,
-# so that the tree balances the top's registers alone. They are hung on
-# branches of their own afterwards, each timed against the registers.
-set clock_net [[$block findBTerm core_clk] getNet]
+# The SRAM and tile clock pins come off core_clk before the tree is built.
+# Each gets a branch of its own from the trunk.
+set clock_net [$clock_port getNet]
 set sram_pins {}
 set tile_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -36,10 +94,107 @@ foreach iterm [concat $sram_pins $tile_pins] {
     $iterm disconnect
 }
 
-# Register trees
-# The kit's fanout limit of 8 holds on clock nets too, so the leaf clusters
-# take 8 sinks at most, and buffers stand every 100 um.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] - x y
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# One buffer at a place, from a net to a new net
+set buffer_count 0
+proc place_buffer {master_name from_net x y} {
+    global db block buffer_count
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master "clock_trunk_$buffer_count"]
+    set net [odb::dbNet_create $block "clock_trunk_net_$buffer_count"]
+    $net setSigType CLOCK
+    incr buffer_count
+    [$inst findITerm A] connect $from_net
+    [$inst findITerm X] connect $net
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Sink groups
+# The registers and clock gates on core_clk are grouped by the part of the
+# floorplan that holds them: the south strip and each SRAM channel, each
+# split at the chimney, the spine and the aligner column, each split at
+# the tiles' heights. Cells in the chimney between SRAM rows join the
+# nearest channel or the strip. Each group gets a tap buffer at its centre,
+# and the tree builder puts a tree under every tap. The clock gates of a
+# group get a tap of their own, because the tree builder does not balance
+# gated registers against free ones: with one tap each, the gated
+# registers came out 0.23 ns later at the slow corner.
+proc nearest {value centres} {
+    set best 0
+    for {set i 1} {$i < [llength $centres]} {incr i} {
+        if {abs($value - [lindex $centres $i]) < abs($value - [lindex $centres $best])} {
+            set best $i
+        }
+    }
+    return $best
+}
+
+set tile_rows [lsort -real [lmap box $tile_boxes {expr {([lindex $box 1] + [lindex $box 3]) / 2}}]]
+set strip_centres [list [expr {$sram_south / 2}]]
+foreach gap $sram_channels {
+    lappend strip_centres [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
+}
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    if {$x >= $tile_east} {
+        set key "aligner [nearest $y $tile_rows]"
+    } elseif {$x >= $sram_east} {
+        set key "spine [nearest $y $tile_rows]"
+    } else {
+        set strip [expr {$y < $sram_south ? 0 : [nearest $y $strip_centres]}]
+        set key "[expr {$strip == 0 ? "south" : "channel $strip"}] [expr {$x < $sram_split ? "west" : "east"}]"
+    }
+    append key [expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? " gates" : " free"}]
+    dict lappend groups $key $iterm
+}
+
+# The taps hang on the port net until the trunk is built.
+set taps {}
+foreach {key iterms} $groups {
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set tap [place_buffer sg13g2_buf_8 $clock_net $x $y]
+    set tap_net [[$tap findITerm X] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lappend taps [list $key $tap $x $y [llength $iterms]]
+}
+foreach entry $taps {
+    puts [format "cts: group %-16s %4d sinks, tap at %.1f %.1f" [lindex $entry 0] [lindex $entry 4] [lindex $entry 2] [lindex $entry 3]]
+}
+
+# Tap and gated trees
+# With -clk_nets the tree builder buffers only the listed nets, so that the
+# trunk and its branches stay as placed. A gated clock gets a tree only if
+# its net is listed, so every clock gate's output is. fabric_clk keeps the
+# stock tree from its port. The kit's fanout limit of 8 holds on clock nets
+# too, so the leaf clusters take 8 sinks at most.
+set tree_roots [lmap entry $taps {[[[lindex $entry 1] findITerm X] getNet] getName}]
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend tree_roots [$gated getName]
+        }
+    }
+}
+lappend tree_roots [[[$block findBTerm fabric_clk] getNet] getName]
+clock_tree_synthesis -clk_nets [join $tree_roots] -sink_clustering_enable -sink_clustering_size 8 \
     -distance_between_buffers 100 -buf_list sg13g2_buf_8 -dont_use_dummy_load -repair_clock_nets
 report_cts
 detailed_placement -max_displacement {2000 400}
@@ -49,9 +204,9 @@ read_sdc constraints/bsc_top_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrival of the rising clock edge at a pin, in ns at one corner, by the
-# sign-off procs that the SDC loads. Their path search needs the timing
-# brought up to date first.
+# Arrival of the rising clock edge at a pin, in ns at one corner, midway
+# between early and late, by the sign-off procs that the SDC loads. Their
+# path search needs the timing brought up to date first.
 proc arrival_of {pin corner} {
     sta::worst_slack_cmd max
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -71,192 +226,312 @@ proc clock_pin_of {pin} {
     return ""
 }
 
-proc iterm_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] - x y
-    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-
-# One buffer at a place, from a net to a new net
-set buffer_count 0
-proc place_buffer {master_name from_net x y} {
-    global db block buffer_count
-    set master [$db findMaster $master_name]
-    set inst [odb::dbInst_create $block $master "clock_branch_$buffer_count"]
-    set net [odb::dbNet_create $block "clock_branch_net_$buffer_count"]
-    $net setSigType CLOCK
-    incr buffer_count
-    [$inst findITerm A] connect $from_net
-    [$inst findITerm X] connect $net
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-# Buffers every step along an L from one place to another, upright first
-proc branch {from_net x0 y0 x1 y1 {step 250.0}} {
-    set net $from_net
-    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-    set count [expr {max(1, int(ceil($length / $step)))}]
-    for {set i 1} {$i <= $count} {incr i} {
-        set along [expr {$length * $i / $count}]
-        if {$along <= abs($y1 - $y0)} {
-            set x $x0
-            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
-        } else {
-            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
-            set y $y1
+# Register clock pins under a net, through clock buffers and gates
+proc registers_under {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match *lgcp* [$master getName]] || [string match sg13g2_buf* [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[$master isSequential]} {
+                lappend found [iterm_name $iterm]
+            }
         }
-        set inst [place_buffer sg13g2_buf_8 $net $x $y]
-        set net [[$inst findITerm X] getNet]
     }
-    return $net
+    return $found
 }
 
-# Delay in front of a cell's input, one delay cell a step, until the pin's
-# arrival at the slow corner reaches the target. The cell after it restores
-# the edge.
-proc delay_until {inst pin target} {
-    set added 0
-    while {[arrival_at $pin slow] < $target - 0.05 && $added < 12} {
-        set gap [expr {$target - [arrival_at $pin slow]}]
-        if {$gap < 0.15} break
-        set cell [expr {$gap > 1.2 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
-        set input [$inst findITerm A]
-        set net [$input getNet]
-        lassign [$inst getLocation] x y
-        $input disconnect
-        set delay [place_buffer $cell $net [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        $input connect [[$delay findITerm X] getNet]
-        estimate_parasitics -placement
-        incr added
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Insertion of the tile's own tree
+# The tile's Liberty view of each corner gives its clock tree path from
+# the clock pin to its earliest and latest register. The tree balances the
+# midpoint against the top's registers.
+proc tile_insertion {corner} {
+    global tile_views
+    set file [open $tile_views/bsc_tile_$corner.lib]
+    set text [read $file]
+    close $file
+    set times {}
+    foreach side {min max} {
+        set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.e\]+)\"\\)"
+        if {![regexp $pattern $text -> time]} {
+            error "cts: $tile_views/bsc_tile_$corner.lib gives no ${side}_clock_tree_path"
+        }
+        lappend times $time
     }
-    return $added
+    return $times
+}
+set insertion [dict create]
+foreach corner {slow fast} {
+    dict set insertion $corner [tile_insertion $corner]
+}
+set tile_mid [mean [dict get $insertion slow]]
+
+# SRAM clock pins run this far ahead of the registers, for their hold
+set sram_advance 1.0
+
+# Registers under each tap, through its tree and gates
+set tap_registers [dict create]
+foreach entry $taps {
+    lassign $entry key tap
+    dict set tap_registers $key [registers_under [[$tap findITerm X] getNet]]
 }
 
-# Register root
-# All that the tree builder hung on the port goes behind one buffer at the
-# pin, so that a delay can be put in front of the registers' trees alone.
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
-set port_y [expr {[$port_box yMax] / 1000.0 + 4.0}]
-set tree_loads [$clock_net getITerms]
-set register_root [place_buffer sg13g2_buf_8 $clock_net $port_x $port_y]
-set register_net [[$register_root findITerm X] getNet]
-foreach iterm $tree_loads {
-    $iterm disconnect
-    $iterm connect $register_net
+# Branch ends
+# Every tap, tile clock pin and pair of SRAM clock pins ends a branch,
+# with its route from the trunk and what lies behind it.
+set branches {}
+foreach entry $taps {
+    lassign $entry key tap x y
+    if {[lindex $key 0] eq "aligner"} {
+        # Into the aligner column through the tile channel nearest the tap
+        set centres [lmap gap $tile_channels {expr {([lindex $gap 0] + [lindex $gap 1]) / 2}}]
+        set channel_y [lindex $centres [nearest $y $centres]]
+        set route [list $spine_x $channel_y $x $channel_y $x $y]
+    } else {
+        set route [list $spine_x $y $x $y]
+    }
+    lappend branches [list "tap $key" [$tap findITerm A] $route 0.0 [dict get $tap_registers $key]]
 }
-
-# Tile branch
-# Up the spine beside the tiles' west edges, with a leaf buffer at each
-# tile's clock pin.
-set tile_leaves {}
-set net $clock_net
-set trunk_x [expr {[lindex [iterm_xy [lindex $tile_pins 0]] 0] - 12.0}]
-set start_x $port_x
-set last_y $port_y
-set by_height {}
 foreach iterm $tile_pins {
-    lappend by_height [list [lindex [iterm_xy $iterm] 1] $iterm]
-}
-foreach entry [lsort -real -index 0 $by_height] {
-    set iterm [lindex $entry 1]
     lassign [iterm_xy $iterm] x y
-    set net [branch $net $start_x $last_y $trunk_x $y]
-    set start_x $trunk_x
-    set last_y $y
-    set leaf [place_buffer sg13g2_buf_8 $net [expr {$x - 6.0}] $y]
-    $iterm connect [[$leaf findITerm X] getNet]
-    lappend tile_leaves $leaf $iterm
+    lappend branches [list "tile [[$iterm getInst] getName]" $iterm [list $spine_x $y [expr {$x - 6.0}] $y] $tile_mid]
 }
-
-# SRAM branches
-# Up the spine along the SRAM block's east edge to each channel, then west
-# along it, with a leaf buffer between the two clock pins of each column.
-set sram_east 0
-foreach inst [instances_of $sram] {
-    set sram_east [expr {max($sram_east, [[$inst getBBox] xMax] / 1000.0)}]
-}
-set columns {}
+# One leaf buffer serves the two SRAM clock pins that face each other
+# across a channel.
+set sram_pairs [dict create]
 foreach iterm $sram_pins {
     lassign [iterm_xy $iterm] x y
-    set channel [expr {$y > 600.0 ? "B" : "A"}]
-    dict lappend columns [list $channel [format %.2f $x]] $iterm
+    set channel [expr {[nearest $y $strip_centres]}]
+    dict lappend sram_pairs [list $channel [format %.1f $x]] $iterm
 }
-set spine_x [expr {$sram_east + 10.0}]
-set sram_leaves {}
-set net $clock_net
-set last_y $port_y
-set start_x $port_x
-foreach channel {A B} {
-    set ys {}
-    dict for {key pins} $columns {
-        if {[lindex $key 0] ne $channel} continue
-        foreach iterm $pins {
-            lappend ys [lindex [iterm_xy $iterm] 1]
+dict for {key iterms} $sram_pairs {
+    lassign $key channel x
+    set y [lindex $strip_centres $channel]
+    lappend branches [list "sram $key" $iterms [list $spine_x $y $x $y] $sram_advance]
+}
+
+# Trunk
+# A chain of buffers from the clock port up the spine, one every step, to
+# the height of the highest branch. The trunk takes the strongest buffer,
+# since every branch waits on it.
+set step 150.0
+set top_y [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 2 1}]]
+foreach entry $taps {
+    [[lindex $entry 1] findITerm A] disconnect
+}
+set root [place_buffer sg13g2_buf_16 $clock_net $port_x $port_y]
+set net [[$root findITerm X] getNet]
+set y $port_y
+set trunk_nets [list [list $y $net]]
+while {$y < $top_y} {
+    set y [expr {min($top_y, $y + $step)}]
+    set inst [place_buffer sg13g2_buf_16 $net $spine_x $y]
+    set net [[$inst findITerm X] getNet]
+    lappend trunk_nets [list $y $net]
+}
+
+# The trunk net that passes a height, from the buffer at or below it. A
+# trunk net stays within the kit's fanout of 8, so a branch that finds its
+# net full leaves from the one below.
+proc trunk_net_at {y} {
+    global trunk_nets
+    set found ""
+    foreach entry $trunk_nets {
+        set net [lindex $entry 1]
+        if {[lindex $entry 0] <= $y + 1.0 && [llength [$net getITerms]] < 8} {
+            set found $net
         }
     }
-    set channel_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set net [branch $net $start_x $last_y $spine_x $channel_y]
-    set start_x $spine_x
-    set last_y $channel_y
-    dict for {key pins} $columns {
-        if {[lindex $key 0] ne $channel} continue
-        set x [lindex $key 1]
-        set column_net [branch $net $spine_x $channel_y [expr {$x + 20.0}] $channel_y]
-        set leaf [place_buffer sg13g2_buf_8 $column_net $x $channel_y]
-        foreach iterm $pins {
-            $iterm connect [[$leaf findITerm X] getNet]
-            lappend sram_leaves $leaf $iterm
-        }
+    if {$found eq ""} {
+        error "cts: no trunk net below [format %.1f $y] um has room for another branch"
     }
+    return $found
+}
+
+# Branches
+# Each branch leaves the trunk at its own height and runs along its
+# corridor with buffers spread evenly over its length. It ends in a leaf
+# buffer at a macro clock pin, or at a tap. Branches are balanced by their
+# number of buffers, which the length sets at first and the arrival
+# targets set after.
+proc route_length {route} {
+    set length 0.0
+    for {set i 2} {$i < [llength $route]} {incr i 2} {
+        set length [expr {$length + abs([lindex $route $i] - [lindex $route $i-2]) + abs([lindex $route $i+1] - [lindex $route $i-1])}]
+    }
+    return $length
+}
+
+proc point_along {route distance} {
+    for {set i 2} {$i < [llength $route]} {incr i 2} {
+        lassign [lrange $route $i-2 $i+1] x0 y0 x1 y1
+        set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $piece || $i + 2 >= [llength $route]} {
+            set share [expr {$piece > 0 ? min(1.0, $distance / $piece) : 0.0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        }
+        set distance [expr {$distance - $piece}]
+    }
+}
+
+proc build_branch {branch count} {
+    lassign $branch name ends route
+    set length [route_length $route]
+    set net [trunk_net_at [lindex $route 1]]
+    set buffers {}
+    for {set i 1} {$i <= $count} {incr i} {
+        lassign [point_along $route [expr {$length * $i / $count}]] x y
+        set inst [place_buffer sg13g2_buf_8 $net $x $y]
+        lappend buffers $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    foreach iterm $ends {
+        $iterm connect $net
+    }
+    return $buffers
+}
+
+proc remove_branch {branch buffers} {
+    foreach iterm [lindex $branch 1] {
+        $iterm disconnect
+    }
+    foreach inst $buffers {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+# Arrival of a branch in terms of the registers at the slow corner: the
+# mean over a tap's registers, a tile pin's arrival plus the tile's
+# insertion, or an SRAM pin's arrival plus its advance.
+proc branch_arrival {branch} {
+    lassign $branch name ends route behind registers
+    if {[llength $registers]} {
+        return [mean [lmap register $registers {arrival_at $register slow}]]
+    }
+    return [expr {[arrival_at [iterm_name [lindex $ends 0]] slow] + $behind}]
+}
+
+set counts [dict create]
+set built [dict create]
+foreach branch $branches {
+    set name [lindex $branch 0]
+    dict set counts $name [expr {max(1, int(ceil([route_length [lindex $branch 2]] / $step)))}]
+    dict set built $name [build_branch $branch [dict get $counts $name]]
 }
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
-# Targets
-# The tile's own registers sit 1.354 ns behind its clock pin at the slow
-# corner, so the pin runs that much ahead of the top's registers. The SRAM
-# clock pins run 1.0 to 1.2 ns ahead, for their 1.05 ns of hold. Where a
-# branch cannot be that early, the registers' trees get the delay instead.
-# A delay step stops up to 0.15 ns short of its target, so the SRAM target
-# is 1.05 ns ahead. At 1.2 the pins came out 1.3 to 1.45 ns ahead of their
-# address registers.
-set tile_insertion 1.354
-set sram_advance 1.0
-set sram_target 1.05
-set register_mean [mean_clock_arrival core_clk slow]
-set latest 0.0
-foreach {leaf iterm} $tile_leaves {
-    set latest [expr {max($latest, [arrival_at [iterm_name $iterm] slow] + $tile_insertion)}]
+# Balance
+# The latest branch sets the target. Every other branch gets buffers
+# added along its corridor, one for each stage delay that it is early, or
+# taken away where it came out late, and is measured again. Each round
+# measures the stage delay of every branch that changed.
+set stage_delay [dict create]
+set base_counts $counts
+set target ""
+for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [dict create]
+    foreach branch $branches {
+        dict set arrivals [lindex $branch 0] [branch_arrival $branch]
+    }
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+        dict for {name arrival} $arrivals {
+            puts [format "cts: unbalanced %-24s %2d buffers, %.3f ns at slow" $name [dict get $counts $name] $arrival]
+        }
+    }
+    set changed {}
+    foreach branch $branches {
+        set name [lindex $branch 0]
+        set count [dict get $counts $name]
+        # A buffer close behind another adds about 0.1 ns at the slow corner
+        set delay [expr {[dict exists $stage_delay $name] ? [dict get $stage_delay $name] : 0.1}]
+        set added [expr {int(round(($target - [dict get $arrivals $name]) / $delay))}]
+        set added [expr {max($added, [dict get $base_counts $name] - $count)}]
+        if {$added == 0} continue
+        remove_branch $branch [dict get $built $name]
+        dict set built $name [build_branch $branch [expr {$count + $added}]]
+        dict set counts $name [expr {$count + $added}]
+        lappend changed $name $added [dict get $arrivals $name]
+    }
+    puts [format "cts: balance round %d, target %.3f ns at slow, %d branches changed" $round $target [expr {[llength $changed] / 3}]]
+    if {![llength $changed]} break
+    detailed_placement -max_displacement {2000 400}
+    estimate_parasitics -placement
+    foreach {name added arrival} $changed {
+        set now [branch_arrival [lsearch -exact -inline -index 0 $branches $name]]
+        set delay [expr {($now - $arrival) / $added}]
+        if {$delay > 0.02} {
+            dict set stage_delay $name $delay
+        }
+    }
 }
-foreach {leaf iterm} $sram_leaves {
-    set latest [expr {max($latest, [arrival_at [iterm_name $iterm] slow] + $sram_advance)}]
+
+set tile_leaves {}
+set sram_leaves {}
+foreach branch $branches {
+    lassign $branch name ends
+    set leaf [lindex [dict get $built $name] end]
+    switch [lindex $name 0] {
+        tile { foreach iterm $ends { lappend tile_leaves $leaf $iterm } }
+        sram { foreach iterm $ends { lappend sram_leaves $leaf $iterm } }
+    }
 }
-puts [format "cts: registers' mean arrival %.3f ns at slow, the macro branches need %.3f ns" $register_mean $latest]
-if {$latest > $register_mean} {
-    set root_pin [iterm_name [lindex $tree_loads 0]]
-    set added [delay_until $register_root $root_pin [expr {[arrival_at $root_pin slow] + $latest - $register_mean}]]
-    set register_mean [mean_clock_arrival core_clk slow]
-    puts [format "cts: %d delay cells in front of the registers' trees, mean arrival %.3f ns" $added $register_mean]
-}
-foreach {leaf iterm} $tile_leaves {
-    delay_until $leaf [iterm_name $iterm] [expr {$register_mean - $tile_insertion}]
-}
-set done {}
-foreach {leaf iterm} $sram_leaves {
-    if {[dict exists $done $leaf]} continue
-    dict set done $leaf 1
-    delay_until $leaf [iterm_name $iterm] [expr {$register_mean - $sram_target}]
+foreach branch $branches {
+    set name [lindex $branch 0]
+    puts [format "cts: branch %-24s %2d buffers over %6.1f um, %.3f ns at slow" $name [dict get $counts $name] \
+        [route_length [lindex $branch 2]] [branch_arrival $branch]]
 }
 
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 write_db $build/4_2_cts_tree.odb
+
+# Clock arrival over both levels
+# Top registers as timed, the tiles' registers as their clock pin plus the
+# insertion range in the tile's view, and the SRAM clock pins against the
+# mean of the top's registers.
+proc spread_report {title} {
+    global tap_registers tile_pins sram_pins insertion
+    foreach corner {slow fast} {
+        set top {}
+        dict for {key registers} $tap_registers {
+            foreach name $registers {
+                lappend top [arrival_at $name $corner]
+            }
+        }
+        set top_mean [mean $top]
+        lassign [dict get $insertion $corner] early late
+        set tiles_low 1e9
+        set tiles_high -1e9
+        foreach iterm $tile_pins {
+            set pin [arrival_at [iterm_name $iterm] $corner]
+            set tiles_low [expr {min($tiles_low, $pin + $early)}]
+            set tiles_high [expr {max($tiles_high, $pin + $late)}]
+        }
+        set srams [lmap iterm $sram_pins {expr {$top_mean - [arrival_at [iterm_name $iterm] $corner]}}]
+        set low [expr {min([tcl::mathfunc::min {*}$top], $tiles_low)}]
+        set high [expr {max([tcl::mathfunc::max {*}$top], $tiles_high)}]
+        puts [format "cts: %s, %s corner, top registers %.3f to %.3f ns (mean %.3f), tile registers %.3f to %.3f ns, both levels spread %.3f, SRAM pins %.3f to %.3f ns ahead" \
+            $title $corner [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $top_mean $tiles_low $tiles_high \
+            [expr {$high - $low}] [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+    }
+}
 
 # Clock figures
 set clock_file $build/reports/4_2_cts_clock.rpt
@@ -267,7 +542,7 @@ tee -append -file $clock_file "report_clock_skew -hold -scenes fast -digits 3"
 
 # Macro clock arrivals against the registers
 proc macro_clock_report {title} {
-    global tile_leaves sram_leaves tile_insertion
+    global tile_leaves sram_leaves
     set lines {}
     foreach corner {slow fast} {
         set mean [mean_clock_arrival core_clk $corner]
@@ -334,6 +609,7 @@ proc sram_hold {title} {
     }
 }
 
+spread_report "tree"
 macro_clock_report "tree"
 sram_hold "tree"
 report_stage $build/reports 4_2_cts_tree
@@ -358,6 +634,7 @@ connect_supplies
 
 # Reports
 estimate_parasitics -placement
+spread_report "repaired"
 macro_clock_report "repaired"
 sram_hold "repaired"
 report_stage $build/reports 4_2_cts
