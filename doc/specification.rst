@@ -233,6 +233,99 @@ clock. The early clock covers that hold and gives the read path about 1 ns
 back, while the address and data inputs still have about 5 ns of setup in
 hand.
 
+The ``core_clk`` tree is a trunk that runs from the port straight up the
+spine, with branches leaving it at the height of what they feed. The
+registers are grouped by where the floorplan puts them: the south strip and
+each SRAM channel, both split at the chimney, and the spine and the aligner
+column, both split at the tiles' heights. Each group has a tap buffer at its
+centre with a tree of its own below it, and the clock gates of a group have
+a tap apart from the free registers, since the tree builder does not balance
+the two. Each tile clock pin and each pair of SRAM clock pins facing each
+other across a channel gets a branch with a leaf buffer beside the pins. The
+aligner branches reach the column through the tile channels.
+
+All branches are balanced at the slow corner by their number of buffers. A
+tap's branch is measured by the mean arrival at its registers, a tile's
+branch by its clock pin plus the insertion of the tile's own tree, and an
+SRAM branch by its pins plus the 1 ns lead. The tile's insertion is read
+from its Liberty view (1.08 to 1.18 ns at the slow corner and 0.47 to
+0.50 ns at the fast one), and the tree aims the midpoint at the mean of the
+top's registers. The short branches near the port therefore carry the
+longest chains, up to 25 buffers in the spine.
+
+The tree is held to three budgets at every corner, which flat timing checks
+over every register of both levels, with the late arrival at the slow
+corner and the early one at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - figure
+     - budget
+     - derivation
+   * - spread of clock arrival
+     - 0.52 ns
+     - Each level closes its side of a boundary path against the mean
+       arrival at its own registers, with the setup uncertainty of 0.261 ns
+       as its only allowance for the clock. A path launched half the spread
+       late and captured half the spread early loses the whole spread, and
+       we let it take one uncertainty from each side.
+   * - offset of the tiles' mean from the top's
+     - 0.10 ns
+     - The port budgets count from the mean arrival at the registers. Flat
+       timing takes that mean over both levels, which hold about equal
+       numbers of registers (3,112 and 3,040), so the port reference moves
+       by half the offset. We keep that within the hold uncertainty of
+       0.05 ns.
+   * - latest clock arrival
+     - 4.0 ns
+     - The top side of a tile boundary path has 3.04 ns, and the slowest of
+       them (the temperature input) took 2.59 ns from its register's clock
+       on the last routed layout, which leaves 0.45 ns. The 5% derates cost
+       a path 10% of the clock insertion that its two ends do not share,
+       and we let them take 0.4 ns of it.
+
+The tree was built on the stitched layout of the last routed run (commit
+0430105, ``openroad -threads 3 -exit flow/top/cts.tcl``) and compared with
+the stock tree that the same command builds at commit bea0488. The figures are estimates, since they
+rest on placement parasitics and, for the tiles, on the insertion in their
+Liberty view. Arrival is midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure, slow corner (fast corner)
+     - stock tree
+     - trunk and branches
+   * - top registers
+     - 2.76 to 3.24 ns (1.19 to 1.43)
+     - 3.24 to 3.61 ns (1.42 to 1.56)
+   * - tile registers, pin plus insertion
+     - 2.55 to 2.70 ns (1.07 to 1.12)
+     - 3.36 to 3.50 ns (1.46 to 1.54)
+   * - spread over both levels
+     - 0.695 ns (0.358)
+     - 0.372 ns (0.138)
+   * - tiles' mean from the top's
+     - -0.322 ns (-0.196)
+     - +0.012 ns (+0.014)
+   * - SRAM clock pins ahead of the top's mean
+     - 1.12 to 1.18 ns (0.53 to 0.54)
+     - 0.97 to 1.04 ns (0.39 to 0.45)
+   * - clock buffers
+     - 1,282
+     - 1,670
+   * - setup and hold after repair
+     - +0.364 and +0.051 ns
+     - +0.487 and +0.050 ns
+
+The last routed layout, which still has the stock tree, fails all three
+budgets in flat timing (commit bea0488, ``flow/checks/flat_timing.tcl`` at
+the slow corner): the registers spread by 1.965 ns, the latest arrives at
+4.644 ns, and the tiles' mean lies 0.860 ns before the top's.
+
 Words cross between the clocks in the FIFO. The write and read pointers are
 Gray coded and pass through three-stage ``bsc_sync`` synchronizers. Each half
 of the FIFO sees the reset of the other domain only through a two-stage
