@@ -101,3 +101,39 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - own cells 400,220
+   * - tile at 58%
+     - ac82046
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - die 189,565, cells 105,609
+   * - :doc:`top_outline`, attempt 1 (52%)
+     - ac82046
+     - detailed placement, global route
+     - +0.063
+     - 0
+     - not repaired
+     - 10,806
+     - not run
+     - die 2,787,261, own cells 323,134
+   * - :doc:`top_outline`, attempt 2 (goal width)
+     - ac82046
+     - detailed placement, global route
+     - +0.061
+     - 0
+     - not repaired
+     - 5,691
+     - not run
+     - die 2,799,870, own cells 322,557
+   * - :doc:`top_outline`, attempt 3 (from the needs)
+     - d53fd60
+     - detailed placement, global route
+     - +0.035
+     - 0
+     - not repaired
+     - 13
+     - not run
+     - die 2,901,490, own cells 320,477
