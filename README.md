@@ -28,16 +28,17 @@ timing-only run on the same layout.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | bd5fd3d, tile sign-off |
-| tile setup, slow corner, 5% OCV | slack >= 0 | +0.105 ns | bd5fd3d, tile sign-off |
-| tile hold, fast corner | slack >= 0 | +0.028 ns | bd5fd3d, tile sign-off |
-| tile DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0, 0 | bd5fd3d, tile sign-off |
-| tile static IR drop | at most 1% (of 3%) | 0.081% | bd5fd3d, tile sign-off |
-| tile mutants | 26 of 30, 14 of 20 | 29 of 30, 11 of 14 drawn | bd5fd3d, tile sign-off |
-| tile utilization | 58% | 57.2% (within a point) | bd5fd3d, floorplan check |
-| tile layers | Metal1-4 signals, grid on Metal5 | met | bd5fd3d, tile sign-off |
-| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | bd5fd3d, tile bit-slice report |
-| largest register distance from site | at most 10 um | 0.000 um | bd5fd3d, tile bit-slice report |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks) | ac82046, tile sign-off |
+| tile setup, slow corner, 5% OCV | slack >= 0 | +0.014 ns | ac82046, tile sign-off |
+| tile hold, fast corner | slack >= 0 | +0.073 ns | ac82046, tile sign-off |
+| tile DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0, 0 | ac82046, tile sign-off |
+| tile static IR drop | at most 1% (of 3%) | 0.094% | ac82046, tile sign-off |
+| tile mutants, the tile's own bench | 26 of 30, 70% of control | 29 of 30, 11 of 14 control (78.6%) | ac82046, tile sign-off |
+| tile utilization | 58% | 58.2% | ac82046, floorplan check |
+| tile die area | at most 190,000 um2 | 189,565 um2 (759.84 x 249.48 um) | ac82046, tile sign-off |
+| tile layers | Metal1-4 signals, grid on Metal5 | met | ac82046, tile sign-off |
+| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | ac82046, tile bit-slice report (runs/excerpts/tile_bitslice.txt) |
+| largest register distance from site | at most 10 um | 0.000 um | ac82046, tile bit-slice report |
 | top sign-off, every check | SIGNOFF PASS | FAIL: 27 passed; antenna, electrical, slack failed | adfaf65, top sign-off |
 | top setup, slow corner, 5% OCV | slack >= 0 | +0.052 ns | 06ad6d4, top timing run |
 | top hold, every mode and corner | slack >= 0 | +0.003 ns (fast) | 06ad6d4, top timing run |
