@@ -184,20 +184,48 @@ foreach name [lsort -dictionary $status_pins] {
     incr position
 }
 
-# South edge: core clock and reset below the spine, test ports below the
-# tile stack
+# South edge: core clock and reset below the spine, with the test ports
+# beside them. A tile's scan input enters at its south-west corner and its
+# scan output leaves at its south-east corner, so the tile chains' outputs
+# sit below the aligner column and every other test port below the spine.
+# Below the tile stack, where they stood before, the strip under tile 0
+# overflowed at global route with the test nets crossing it.
 set spine_middle [expr {$sram_block_x1 + $spine_width / 2}]
 place_side_pin core_clk Metal2 $spine_middle 0
 place_side_pin core_rst_n Metal2 [expr {$spine_middle + 20.0}] 0
-set chain_pins {}
-foreach port [concat [get_ports scan_in*] [get_ports scan_out*]] {
-    lappend chain_pins [get_full_name $port]
+set test_pitch [expr {10 * $site_width}]
+set tile_chains [llength [instances_of bsc_tile]]
+set east_pins {scan_en test_mode}
+set west_pins {}
+set aligner_pins {}
+foreach port [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]] {
+    lappend east_pins $port
 }
-set test_pins [concat {scan_en test_mode} [lsort -dictionary $chain_pins]]
-set position 0
-foreach name $test_pins {
-    place_side_pin $name Metal2 [expr {$tile_x + 20.0 + $position * 10.0}] 0
+foreach port [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]] {
+    regexp {\[(\d+)\]} $port -> chain
+    if {$chain < $tile_chains} {
+        lappend aligner_pins $port
+    } else {
+        lappend west_pins $port
+    }
+}
+set position 1
+foreach name $east_pins {
+    place_side_pin $name Metal2 [expr {$spine_middle + 20.0 + $position * $test_pitch}] 0
     incr position
+}
+set position 1
+foreach name $west_pins {
+    place_side_pin $name Metal2 [expr {$spine_middle - $position * $test_pitch}] 0
+    incr position
+}
+set position 1
+foreach name $aligner_pins {
+    place_side_pin $name Metal2 [expr {$tile_x + $tile_width + $position * $test_pitch}] 0
+    incr position
+}
+if {$spine_middle + 20.0 + [llength $east_pins] * $test_pitch > $tile_x} {
+    error "the test ports do not fit below the spine"
 }
 
 # Checks
