@@ -86,6 +86,15 @@ puts "top: eco round $round, wires of $rerouted nets taken out"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build/reports/${output}_drc.rpt -verbose 1
 
+# Antennas on the rerouted nets, in rounds as in the route stage
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 4} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $build/reports/${output}_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+puts "top: eco round $round, $antenna_rounds antenna rounds"
+
 # Checks
 set violations 0
 if {[file exists $build/reports/${output}_drc.rpt]} {

@@ -11,16 +11,25 @@ set_propagated_clock [all_clocks]
 read_corner_rc $platform/setRC.tcl {slow 1.12 fast 0.88}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Antennas on the global route
+# The global route stage's timing repair reroutes its nets after that
+# stage's own antenna repair, and left 35 nets over the ratio. Jumpers and
+# diodes go in on the global route here, in a session that has made no
+# parasitic estimate yet (EST-0104), so that the detailed router starts
+# from none.
+repair_antennas sg13g2_antennanp -iterations 3 -allow_congestion
+check_placement -verbose
+
 # Route
 set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas
-# A diode from repair_antennas needs another detailed route. One round is
-# run here, since global route no longer repairs antennas and a round
-# reruns the router's first passes.
+# Each round puts diodes on the nets that check_antennas finds and routes
+# them again, until none is left. A round's reroute can make a new
+# violation, so the rounds stop at four and the log gives what is left.
 set round 0
-while {[check_antennas] && $round < 1} {
+while {[check_antennas] && $round < 4} {
     repair_antennas sg13g2_antennanp
     detailed_route {*}$route_args
     incr round
