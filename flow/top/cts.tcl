@@ -433,6 +433,35 @@ foreach branch $branches {
     dict set counts $name [expr {max(1, int(ceil([route_length [lindex $branch 2]] / $step)))}]
     dict set built $name [build_branch $branch [dict get $counts $name]]
 }
+
+# Buffers left without a load
+# The taps hung on the port net while the tree builder ran, and its clock
+# net repair buffered that long net. Once the taps moved to their branches
+# those buffers drove nothing and loaded the clock port (0.42 pF, a 0.78 ns
+# edge at the pin at the slow corner), so every buffer without a load goes,
+# until none is left.
+set removed 0
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            lappend idle $inst
+        }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
+puts "cts: $removed buffers without a load removed"
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
