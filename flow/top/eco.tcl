@@ -38,6 +38,64 @@ foreach inst [$block getInsts] {
 # than estimated (a buf_1 driving 0.34 pF, 1.8 ns late), so the second
 # round only sizes cells, on the wires of the first.
 global_route -start_incremental -allow_congestion
+
+# Design rules on the extracted wires
+# repair_design judges the nets that it buffers on its straight-line
+# estimate, and long nets into the tiles and channels came out over their
+# slew and capacitance limits once routed (14 and 46 pins at the slow
+# corner). In each round every net over a limit on the extracted wires
+# gets a stronger driver: a buffer driver becomes sg13g2_buf_16, and any
+# other driver gets a sg13g2_buf_16 beside it that takes over the net's
+# loads, so that the one new wire is a short one. The second round takes
+# what the first round's reroutes leave.
+proc design_rule_pins {file} {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pins {}
+    set kind ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance)\s*$} $line -> kind]} continue
+        if {[regexp {^\s*$|^Pin\s+Limit\s|^-+$} $line]} continue
+        if {$kind ne "" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+(\s+-[0-9.]+)?\s+\(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+            continue
+        }
+        error "eco: unread line in $file: $line"
+    }
+    return $pins
+}
+
+set rules_file $build/reports/${output}_design_rules.rpt
+tee -quiet -file $rules_file "report_check_types -max_slew -max_capacitance -violators -scenes slow -digits 3"
+set drivers [dict create]
+foreach name [design_rule_pins $rules_file] {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] [list $driver $net]
+    }
+}
+set strong [lindex [get_lib_cells */sg13g2_buf_16] 0]
+set sized 0
+set buffered 0
+dict for {name entry} $drivers {
+    lassign $entry driver net
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        if {$master ne "sg13g2_buf_16"} {
+            replace_cell [get_cells -of_objects $driver] $strong
+            incr sized
+        }
+    } else {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
+        insert_buffer -buffer_cell $strong -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_drive_${round}_$buffered -net_name eco_drive_net_${round}_$buffered
+        incr buffered
+    }
+}
+puts "top: eco round $round, [dict size $drivers] nets over a design rule, $sized drivers sized up, $buffered buffered"
+
 if {$round == 1} {
     unset_case_analysis [get_ports scan_en]
     repair_design
