@@ -11,20 +11,25 @@ one 1.2 V supply and has no pads. Command words come in on the west edge on
 so that they can run straight into the front-end link partition placed
 beside it.
 
-The figures on this page were read from the routed databases of commit
-cb52a4b's layout by ``make views`` at commit 75182dd, unless the text names
-another run. After a new layout, ``make views`` prints them again into
-``build/views/bsc_top/views.txt``, and the Liberty files give the arcs.
+The figures on this page were read from the routed layout of commit a6a440c
+by ``make views`` at that commit, unless the text names another run or marks
+them as from the older layout (routed at commit adfaf65 and still in place
+at commit cb52a4b, with a 2,702.88 x 1,081.08 um outline, the test pins below
+the tile stack and the stock clock tree). After a new layout,
+``make views`` prints most of them again into
+``build/views/bsc_top/views.txt``, the Liberty files give the arcs and pin
+capacitances, and the abstract gives single pins inside a group.
 
 
 Outline and pins
 ----------------
 
-The outline is 2,702.88 x 1,081.08 um (2.5:1) with its origin at the south-west
-corner. The abstract covers the whole outline with obstructions on every
-layer from Metal1 to TopMetal2, so the chip reaches the block at its pins
-only and routes nothing across it. Inside, the signals use Metal1 to Metal5
-and the power grid TopMetal1 and TopMetal2.
+The outline is 2,693.28 x 1,077.30 um (2.5:1) with its origin at the
+south-west corner. It is derived from the spine's and the south strip's needs
+(see the specification, section Floorplan). The abstract covers the whole
+outline with obstructions on every layer from Metal1 to TopMetal2, so the
+chip reaches the block at its pins only and routes nothing across it. Inside,
+the signals use Metal1 to Metal5 and the power grid TopMetal1 and TopMetal2.
 
 Every signal pin is 0.20 um wide and 1.00 um deep, on the die edge.
 
@@ -43,41 +48,56 @@ Every signal pin is 0.20 um wide and 1.00 um deep, on the die edge.
    * - west
      - Metal3
      - ``pkt_data[63:0]``
-     - y = 13.86 um (bit 0) to 148.26 um (bit 63)
+     - y = 13.86 um (bit 0) to 144.90 um (bit 63)
    * - west
      - Metal3
      - ``pkt_valid``, ``pkt_ready``, ``refresh_strobe``
-     - y = 150.36, 152.88 and 154.98 um
+     - y = 147.00, 149.10 and 151.20 um
    * - east
      - Metal3
      - ``code_data[351:0]``
-     - y = 12.60 um (bit 0) to 1,068.48 um (bit 351) in bit order, one group
-       of 88 bits for each tile with 32.76 um between the groups
+     - y = 16.38 um (bit 0) to 1,060.92 um (bit 351) in bit order, one group
+       of 88 bits for each tile with 28.98 um between the groups
    * - east
      - Metal3
      - ``code_index[7:0]``, ``code_valid``
-     - y = 531.30 to 547.26 um and 549.78 um, in the gap between
+     - y = 530.88 to 544.32 um and 546.00 um, in the gap between
        ``code_data[175]`` and ``code_data[176]``
    * - south
      - Metal2
+     - ``scan_out[7:4]``
+     - x = 1,730.88 um (bit 7) to 1,745.28 um (bit 4), below the spine
+   * - south
+     - Metal2
      - ``core_clk``, ``core_rst_n``
-     - x = 1,749.60 and 1,769.76 um, below the spine
+     - x = 1,750.08 and 1,770.24 um, below the spine
    * - south
      - Metal2
      - ``scan_en``, ``test_mode``
-     - x = 1,881.12 and 1,891.20 um
+     - x = 1,775.04 and 1,779.84 um
    * - south
      - Metal2
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x = 1,900.80 to 1,970.88 um and 1,980.96 to 2,051.04 um
+     - ``scan_in[7:0]``
+     - x = 1,784.64 um (bit 0) to 1,818.24 um (bit 7)
+   * - south
+     - Metal2
+     - ``scan_out[3:0]``
+     - x = 2,626.56 um (bit 0) to 2,640.96 um (bit 3), below the aligner
+       column
 
-The north edge has no pins. Note that the clock pins are marked
-``USE SIGNAL`` in the abstract, so the tools that build the chip's clock tree
-must be told that ``core_clk`` and ``fabric_clk`` are clock sinks.
+The north edge has no pins. The scan pins are 4.80 um apart. ``scan_out`` of
+chains 0 to 3 leaves below the aligner column, where those chains end, and
+every other test pin sits below the spine beside ``core_clk`` and
+``core_rst_n``. ``make views`` prints one span for all of ``scan_out``, so
+its two halves are read from the abstract.
 
-The abstract has no antenna figures for the pins. Every input drives a buffer
-right behind its pin, but the chip's antenna check cannot see that gate, so
-we recommend a ``sg13g2_antennanp`` diode beside each input pin on the chip
+Note that the clock pins are marked ``USE SIGNAL`` in the abstract, so the
+tools that build the chip's clock tree must be told that ``core_clk`` and
+``fabric_clk`` are clock sinks.
+
+The abstract has no antenna figures for the pins. Each input pin drives gate
+inputs inside the block that the chip's antenna check cannot see, so we
+recommend a ``sg13g2_antennanp`` diode beside each input pin on the chip
 side, as the top itself does at the tile inputs.
 
 
@@ -85,7 +105,8 @@ Power
 -----
 
 The block has one supply, VDD at 1.2 V with VSS. Its pins are the TopMetal2
-straps of its grid, which run east to west across the whole block.
+straps of its grid, which run east to west across the block and stop 9.6 um
+short of the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -102,13 +123,13 @@ straps of its grid, which run east to west across the whole block.
      - 14
      - 4.00 um
      - y = 56.96 um
-     - 75.60 um, x = 9.60 to 2,693.28 um
+     - 75.60 um, x = 9.60 to 2,683.68 um
    * - VSS
      - TopMetal2
      - 14
      - 4.00 um
      - y = 19.16 um
-     - 75.60 um, x = 9.60 to 2,693.28 um
+     - 75.60 um, x = 9.60 to 2,683.68 um
 
 Below the pins, TopMetal1 straps of 2.2 um run north to south at a 75.6 um
 pitch and land on Metal5, which feeds the rows, the SRAMs
@@ -127,9 +148,11 @@ under that rule.
 The static IR-drop limit is 3% of VDD (36 mV) from the chip's supply to any
 cell. The block's share is the sum of the tile's and the top's drops, as
 ``flow/checks/ir_sum.py`` adds them from the whole sign-off runs of the two
-levels on this layout (tile at commit bd5fd3d, top at commit adfaf65). These
-drops are estimates, since the sign-off power rests on one workload at the
-typical corner (73.9 mW for the whole block, SRAMs and tiles included).
+levels. The drops below are from the older layout (tile at commit bd5fd3d,
+top at commit adfaf65) and have not been computed again for the layout of
+commit a6a440c. They are also estimates, since the sign-off power rests on
+one workload at the typical corner (73.9 mW for the whole block, SRAMs and
+tiles included, on the older layout).
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +198,16 @@ Both clocks enter undivided. The write side of the packet FIFO and
 ``pkt_ready`` are the only logic on ``fabric_clk``. Everything else, the tiles
 included, runs on ``core_clk``.
 
-Each clock has its own tree inside the block. The insertion delay below runs
-from the clock pin to the clock pins of the top's own registers, and the
+Each clock has its own tree inside the block. The ``core_clk`` tree is a
+trunk from the pin straight up the spine, with branches to the groups of
+registers, the tile clock pins and the SRAM clock pins, balanced at the slow
+corner (see the specification, section Clocks, resets and scan). The
+insertion delay below runs from the clock pin to the clock pins of the top's
+own registers (3,040 on ``core_clk`` and 536 on ``fabric_clk``), and the
 Liberty views carry it in every arc. Their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs give the whole range, which for ``core_clk``
-includes the eight SRAM clock pins. Those are built to run about 1 ns ahead of
-the registers beside them (see the specification, section Clocks, resets and
-scan).
+includes the eight SRAM clock pins. Those are built to run about 1 ns ahead
+of the registers beside them.
 
 .. list-table::
    :header-rows: 1
@@ -195,47 +221,53 @@ scan).
      - Liberty clock tree path
    * - ``core_clk``
      - slow
-     - 0.145 ns
-     - 3.355 ns
-     - 2.937 to 4.328 ns
-     - 1.823 to 4.353 ns
+     - 0.782 ns
+     - 3.433 ns
+     - 3.133 to 3.566 ns
+     - 2.399 to 3.726 ns
    * - ``core_clk``
      - typical
-     - 0.090 ns
-     - 2.144 ns
-     - 1.800 to 2.817 ns
-     - 1.119 to 2.856 ns
+     - 0.441 ns
+     - 2.159 ns
+     - 1.984 to 2.252 ns
+     - 1.519 to 2.393 ns
    * - ``core_clk``
      - fast
-     - 0.054 ns
-     - 1.416 ns
-     - 1.173 to 1.871 ns
-     - 0.705 to 1.886 ns
+     - 0.210 ns
+     - 1.443 ns
+     - 1.330 to 1.505 ns
+     - 1.011 to 1.585 ns
    * - ``fabric_clk``
      - slow
-     - 0.115 ns
-     - 1.039 ns
-     - 0.970 to 1.080 ns
-     - 0.961 to 1.111 ns
+     - 0.157 ns
+     - 1.085 ns
+     - 0.988 to 1.195 ns
+     - 0.966 to 1.195 ns
    * - ``fabric_clk``
      - typical
-     - 0.070 ns
-     - 0.654 ns
-     - 0.610 to 0.679 ns
-     - 0.610 to 0.706 ns
+     - 0.095 ns
+     - 0.682 ns
+     - 0.619 to 0.750 ns
+     - 0.607 to 0.753 ns
    * - ``fabric_clk``
      - fast
-     - 0.042 ns
-     - 0.433 ns
-     - 0.403 to 0.452 ns
-     - 0.400 to 0.463 ns
+     - 0.055 ns
+     - 0.446 ns
+     - 0.398 to 0.491 ns
+     - 0.391 to 0.491 ns
 
 The transition is what an ``sg13g2_buf_4`` gives at each clock pin, which is
 the driver that the block was signed off with. The Liberty arcs were written
 at that transition with the driver's own delay left out, so the chip times
 its clock buffer into the pin itself. The chip must give each clock pin an
-edge at least this sharp. The pin capacitance is 79 fF on ``core_clk`` and
-59 fF on ``fabric_clk`` at the slow corner.
+edge at least this sharp. The Liberty clock tree path is the earliest of the
+minimum arcs to the latest of the maximum arcs, over rise and fall.
+
+The pin capacitance is 497 fF on ``core_clk`` and 86 fF on ``fabric_clk`` at
+the slow corner (453 and 79 fF typical, 371 and 67 fF fast). In the routed
+database the ``core_clk`` pin drives three ``sg13g2_buf_16`` and three
+antenna diodes, and that load is why the same driver gives it a much slower
+edge than ``fabric_clk``.
 
 The port budgets count from the mean insertion at the block's registers. The
 chip's tree should therefore reach each clock pin earlier than the chip's own
@@ -336,43 +368,44 @@ of rise and fall):
      - fast
    * - ``refresh_strobe``
      - setup / hold
-     - -1.737 / 1.965
-     - -1.122 / 1.265
-     - -0.818 / 0.898
+     - -2.015 / 2.234
+     - -1.307 / 1.449
+     - -0.969 / 1.046
    * - ``pkt_data[0]``
      - setup / hold
-     - -0.229 / 0.475
-     - -0.176 / 0.319
-     - -0.135 / 0.228
+     - -0.106 / 0.483
+     - -0.107 / 0.335
+     - -0.091 / 0.242
    * - ``pkt_valid``
      - setup / hold
-     - 2.613 / -0.288
-     - 1.482 / -0.137
-     - 0.777 / -0.041
+     - 2.682 / -0.215
+     - 1.519 / -0.097
+     - 0.788 / -0.022
    * - ``code_data[0]``
      - clock-to-output, 20 fF
-     - 4.567
-     - 3.021
-     - 2.021
+     - 3.897
+     - 2.461
+     - 1.646
    * - ``code_valid``
      - clock-to-output, 20 fF
-     - 4.773
-     - 2.952
-     - 1.941
+     - 3.961
+     - 2.509
+     - 1.690
    * - ``pkt_ready``
      - clock-to-output, 30 fF
-     - 2.497
-     - 1.512
-     - 0.932
+     - 2.501
+     - 1.514
+     - 0.931
 
-All values are in ns. The negative setup times and long clock-to-output
-times are the insertion delay at work. Each timing session of ``make views``
-also reads the arrival at ``code_data[0]``, ``code_valid`` and ``pkt_ready``
-at the budget's load, with the clocks propagated over the extracted
-parasitics. The Liberty arcs lie 2 to 11 ps below these arrivals (11 ps for
-``code_valid`` at the slow corner, 3 ps at the fast corner). The arcs carry
-no on-chip variation, so the chip's own derates apply to them as to any
-cell.
+All values are in ns. The negative setup times, the long hold of
+``refresh_strobe`` and the long clock-to-output times are the insertion delay
+at work. Each timing session of ``make views`` also reads the arrival at
+``code_data[0]``, ``code_valid`` and ``pkt_ready`` at the budget's load,
+without derates and with the clocks propagated over the extracted
+parasitics. The Liberty arcs lie 1 to 15 ps below the latest of these
+arrivals (15 ps for ``pkt_ready`` at the slow corner, at most 4 ps at the
+fast corner). The arcs carry no on-chip variation, so the chip's own derates
+apply to them as to any cell.
 
 
 Resets
@@ -432,20 +465,23 @@ n + 12 + k.
      - 266
      - none
 
-The whole sign-off bench of the top measured 12 and 267 (commit adfaf65). The
-rules for when a strobe is accepted are given in the interface specification,
-section Strobe timing.
+The whole sign-off bench of the top measured 12 and 267 on the older layout
+(commit adfaf65). The rules for when a strobe is accepted are given in the
+interface specification, section Strobe timing.
 
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop, and the chains are stitched by location,
-one clock domain to a chain. Chains 0 to 3 run through tiles 0 to 3, and
-each holds all of its tile's flip-flops. Chains 4 to 6 share the top's 3,040
-core registers and chain 7 holds its 536 fabric registers. The split of
-chains 4 to 6 is the one that the top's stitch of this layout lists
-(``build/top/scan_chains.tsv``).
+one clock domain to a chain. Chains 0 to 3 run through tiles 0 to 3 and hold
+no register of the top. Each tile has one chain through all of its 778
+flip-flops. Chains 4 to 6 share the top's 3,040 core registers and chain 7
+holds its 536 fabric registers. The top's chains were traced with OpenROAD
+in the routed database of commit a6a440c, from each ``scan_in`` pin through
+the scan inputs of its flip-flops to its ``scan_out`` pin. The tile's figure
+is the flip-flop count that ``make views`` gives for its database, and the
+chain inside the tile was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -491,11 +527,11 @@ and ``scan_en`` = 0 is covered by neither mode's constraints.
 Hand-off views
 --------------
 
-``make views`` builds every view of both levels from their final databases,
-in about two and a half minutes at two threads. ``make views-top`` and
-``make views-tile`` build one level. Neither restarts a stage of the flow:
-the final databases come from ``make top-gds`` and ``make tile-final``, and
-``make signoff`` runs ``make views`` after them.
+``make views`` builds every view of both levels from their final databases.
+On the older layout that took about two and a half minutes at two threads.
+``make views-top`` and ``make views-tile`` build one level. Neither restarts
+a stage of the flow: the final databases come from ``make top-gds`` and
+``make tile-final``, and ``make signoff`` runs ``make views`` after them.
 
 Views of ``bsc_top``, in ``build/views/bsc_top/``:
 
@@ -544,9 +580,13 @@ Views of ``bsc_tile``, in ``build/views/bsc_tile/``, needed for a flat run or
 for LVS of the chip: ``bsc_tile.gds``, ``bsc_tile.lef``,
 ``bsc_tile_CORNER.lib`` and ``bsc_tile_CORNER.spef`` for the three corners,
 ``bsc_tile.v``, and ``bsc_tile_func.sdc`` and ``bsc_tile_shift.sdc``. The
-abstract and the Liberty views are the ones that the top was built with.
-They were written with an ideal edge at the tile's clock pin and with the
-tile's 20 fF port load counted into every ``code_data`` arc.
+abstract (759.84 x 249.48 um) and the Liberty views are the ones that the top
+was built with. The timing model was written with a 0.08 ns edge at the
+tile's clock pin, which is what a leaf buffer of the top's tree gives, and
+without the SDC's 20 fF output load. Every setup and hold arc of the tile is
+a table over the input slew from 0.02 to 3 ns, measured with the tile's 5%
+derates in force. For example, ``temperature[2]`` needs 3.697 ns of setup
+(rising) at a 0.02 ns edge and 4.301 ns at 3 ns at the slow corner.
 
 The top's LEF and Liberty views are also committed under ``views/bsc_top/``,
 each marked as generated on its first line. The top's sign-off holds them
