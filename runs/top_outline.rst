@@ -81,3 +81,50 @@ south strip holds its cells at 60% after the scan swap, the core takes the
 SRAM block and the strip in whole rows, and the tiles share the remaining
 rows as channels. The spine is sized for its nets and for its cells at 40%,
 and the die is 2.5 times its height, with the spine taking the rest.
+
+That gives a die of 2,693.28 x 1,077.30 um (2,901,490 um2), a 145.62 um
+south strip, five-row (18.90 um) tile channels and a 223.36 um spine::
+
+    top: die 2693.28 x 1077.30 um (2.50:1), core 2674.08 x 1062.18 um
+    top: south strip 145.62 um high, needs 144.51 um
+    top: spine 223.36 um, needs 209.76 um (312 nets 149.8 um, cells 209.4 um)
+    top: own cells 320477 um2 over 2840354 um2 of core less 1959079 um2 of macros, utilization 36.4%
+    Total           771148        293448           38.05%             1 /  1 / 13
+
+The first placement left 13 edges of overflow, most of them in the 11 um
+strip under tile 0 where the test ports stood. With the derated tile views
+(see the clock tree record) the next placement read 268 edges and the
+global route stage stopped at 115, 34 of them in that strip, so the test
+ports moved below the spine and the aligner column (commit 397f1ce). The
+placement after that read 2 edges, global route 0, and the detailed route
+finished with no violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - attempt 1
+     - attempt 2
+     - attempt 3
+   * - die (um2)
+     - 2,787,261
+     - 2,799,870
+     - 2,901,490
+   * - placed utilization
+     - 42.1%
+     - 41.3%
+     - 36.4%
+   * - placement global route overflow
+     - 10,806
+     - 5,691
+     - 2
+   * - routed utilization
+     - not routed
+     - not routed
+     - 43.5%
+
+Attempt 3 is kept. Its die is 3.6% over the goal and its routed utilization
+8.5 points under 52%, and both stand pending with these figures. What
+limits them is the SRAM block's fixed size beside the tracks that the
+spine and the south strip need.
