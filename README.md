@@ -11,24 +11,25 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-The design is **not signed off**. The tile is: a whole `signoff run` of
-`bsc_tile` gave SIGNOFF PASS (27 checks, commit bd5fd3d, excerpt in the
-[tile sign-off excerpt](runs/excerpts/tile_signoff.txt)). The top is routed
-to GDS with the tiles and SRAMs merged, and its first whole `signoff run`
-(commit adfaf65, run record [second route](runs/top_second_route.rst),
-excerpt in the [top sign-off excerpt](runs/excerpts/top_signoff.txt))
-failed on the items listed under *What is open*.
+The design is **not signed off**, and release 1.0 is not declared. The
+tile is signed off: a whole `signoff run --release` of `bsc_tile` gives
+SIGNOFF PASS (29 checks, [tile release excerpt](runs/excerpts/tile_release.txt)).
+The top is routed to GDS with the tiles and SRAMs merged, and its whole
+`signoff run` passes every check but two that stay open, the design rules
+on long nets and the die-area goal
+([top sign-off excerpt](runs/excerpts/top_signoff.txt)). Each open item is
+listed below and in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures are from the commit and run named beside them; runs are described
-in the [runs table](runs/runs.rst). "Sign-off" means a whole `signoff run`
-of that level; the top's timing figures after commit 06ad6d4 come from a
-timing-only run on the same layout.
+Figures are from the commit and run named beside them; the runs are in the
+[runs table](runs/runs.rst). "Sign-off" means a whole `signoff run` of that
+level. The top's figures come from the routed layout of commit a6a440c
+(tile of commit ac82046).
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 checks) | ac82046, tile sign-off |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | 46859b5 (layout ac82046), tile release run |
 | tile setup, slow corner, 5% OCV | slack >= 0 | +0.014 ns | ac82046, tile sign-off |
 | tile hold, fast corner | slack >= 0 | +0.073 ns | ac82046, tile sign-off |
 | tile DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0, 0 | ac82046, tile sign-off |
@@ -36,65 +37,70 @@ timing-only run on the same layout.
 | tile mutants, the tile's own bench | 26 of 30, 70% of control | 29 of 30, 11 of 14 control (78.6%) | ac82046, tile sign-off |
 | tile utilization | 58% | 58.2% | ac82046, floorplan check |
 | tile die area | at most 190,000 um2 | 189,565 um2 (759.84 x 249.48 um) | ac82046, tile sign-off |
+| tile power, sustained workload | stated | 11.28 mW | ac82046, tile sign-off |
 | tile layers | Metal1-4 signals, grid on Metal5 | met | ac82046, tile sign-off |
-| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | ac82046, tile bit-slice report (runs/excerpts/tile_bitslice.txt) |
+| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | ac82046, tile bit-slice report ([excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | ac82046, tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | FAIL: 27 passed; antenna, electrical, slack failed | adfaf65, top sign-off |
-| top setup, slow corner, 5% OCV | slack >= 0 | +0.052 ns | 06ad6d4, top timing run |
-| top hold, every mode and corner | slack >= 0 | +0.003 ns (fast) | 06ad6d4, top timing run |
-| top slew and capacitance limits | none over | 14 pins over slew, 56 over capacitance (open) | 06ad6d4, top timing run |
-| top antennas | none | 10 nets (open) | adfaf65, top sign-off |
-| top global-route overflow | 0 | 0 after repair (1 edge before) | adfaf65, top_second_route |
-| top router violations | 0 | 0 | adfaf65, top_second_route |
-| top DRC, LVS, routing, grid | clean | 0 markers (862 rules), pass, pass, pass | adfaf65, top sign-off |
-| top static IR drop | at most 2% (of 3%) | 0.253% (0.335% with the tile, own check) | adfaf65, top sign-off |
-| outline | about 2.5:1 | 2.500:1, 2702.88 x 1081.08 um | adfaf65, floorplan check |
-| top utilization | 52% | 44.9% routed (pending) | adfaf65, floorplan check |
-| channels between tiles | at most 30 um | 22.68 um | adfaf65, floorplan check |
-| pin edges | packets west, codes east, test south | met | adfaf65, floorplan check |
-| first code after strobe | at most 14 cycles | 12 | adfaf65, top sign-off bench |
-| refresh | at most 280 cycles | 267 | adfaf65, top sign-off bench |
-| mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | adfaf65, top sign-off |
-| coverage | 90% lines and branches | 100%, 100% | adfaf65, top sign-off |
-| flat timing, both levels linked | slack >= 0 | setup -0.167 ns, hold -0.101 ns (open) | 06ad6d4, own check |
-| scan shift, every chain, final netlists | pass | pass (8 top chains, tile chain) | adfaf65, own check |
-| TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | adfaf65, own check |
+| top sign-off, every check | SIGNOFF PASS | 28 passed; electrical and die-area goal open | a6a440c, top sign-off |
+| top setup, slow corner, 5% OCV | slack >= 0 | +0.185 ns | a6a440c, top sign-off |
+| top hold, every mode and corner | slack >= 0 | +0.039 ns (fast) | a6a440c, top sign-off |
+| top slew and capacitance limits | none over | 14 pins over slew, 46 over capacitance at slow (open) | a6a440c, top sign-off |
+| top antennas | none | 0 | a6a440c, top sign-off |
+| top global-route overflow | 0 | 0 | a6a440c, top global route stage |
+| top router violations | 0 | 0 | a6a440c, top sign-off |
+| top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass | a6a440c, top sign-off |
+| top static IR drop | at most 2% (of 3%) | 0.230% | a6a440c, top sign-off |
+| top power, sustained workload | stated | 91.28 mW | a6a440c, top sign-off |
+| top die area | at most 2,800,000 um2 | 2,901,490 um2 (open) | a6a440c, top sign-off |
+| outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | a6a440c, floorplan check |
+| top utilization | 52% | 43.5% routed, 36.4% placed (open) | a6a440c, floorplan check |
+| channels between tiles | at most 30 um | 18.90 um | a6a440c, floorplan check |
+| pin edges | packets west, codes east, test south | met | a6a440c, floorplan check |
+| first code after strobe | at most 14 cycles | 12, every code at its exact cycle on the final netlists | a6a440c, top sign-off bench and gate simulation |
+| refresh | at most 280 cycles | 267 | a6a440c, top sign-off bench |
+| mutants, top bench | 26 of 30, 70% of control | 30 of 30, 100% | a6a440c, top sign-off |
+| coverage | 90% lines and branches | 100%, 100% | a6a440c, top sign-off |
+| flat timing, both levels linked | slack >= 0 | setup +0.185 ns, hold +0.035 ns, both modes | a6a440c, own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.454 ns, -0.025 ns | a6a440c, own check |
+| flat latest clock arrival | at most 4.0 ns | 4.200 ns at slow (open) | a6a440c, own check |
+| scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain) | a6a440c, own check |
+| TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | a6a440c, own check |
+| landing check time | about 20 minutes | 9 min on a clean clone | 3a3e886, `.ci/run` |
 
 ## What is closed
 
 - The specification, the interface and the review table; the RTL of both
-  levels at full size; the reference model and the self-checking bench
-  (twelve runs, all passing, with mutants and coverage above their bars).
-- `bsc_tile` from RTL to GDS and views, signed off by the `signoff` command
-  at 57.2% utilization.
-- `bsc_top` from RTL to a routed database and GDS with the tiles and SRAMs
-  merged, with no router violations, and a whole sign-off run.
-- Both levels placed on their designed floorplans, with the floorplan
-  targets held by `flow/common/check_floorplan.tcl` in every landing check.
-- RTL freeze, at commit 9f7dacc.
+  levels at full size; the reference model and the self-checking benches
+  of both levels, with mutants and coverage above their bars.
+- `bsc_tile` at 58% from RTL to GDS and views, signed off by the `signoff`
+  command with `--release`, on its own bench.
+- `bsc_top` from RTL to GDS on the outline derived from its measured needs,
+  with no router violations and no antenna violations, timing met in every
+  mode and corner by the top's run and by flat timing across both levels.
+- The top's clock tree as a trunk up the spine with balanced branches, and
+  flat and hierarchical timing in agreement within 31 ps at every tile pin
+  (run record [clock tree and flat timing](runs/top_clock_tree.rst)).
+- Hand-off views of both levels by `make views`, and the
+  [integration notes](doc/integration.rst).
+- The landing check at 9 minutes.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure.
-
-- Top design rules: 14 pins over the slew limit and 56 over the
-  capacitance limit at the slow corner, on nets whose sinks lie both in the
-  south strip and in the SRAM channels. Their buffers were placed on a
-  straight line that the wires cannot follow round the SRAMs. The next
-  ECO round repairs design rules on the extracted wires.
-- Top antennas: 10 nets that the route stage's one antenna round leaves.
-- Flat timing across the hierarchy: setup -0.167 ns into tile 3 behind its
-  temperature input (flat, the top's registers are clocked 0.3 to 2.0 ns
-  later than the tiles' at the slow corner) and hold -0.101 ns at an SRAM
-  capture register's scan input, neither of which the top's own run with
-  the tile's Liberty sees.
-- The whole run of the top also failed hold in shift mode on the clock
-  crossings (-1.905 ns), which the shift constraints timed as synchronous.
-  They are bounded as in the functional mode since commit 06ad6d4, and a
-  timing-only run on the same layout passes slack in every mode and corner;
-  the next whole run records the figures again.
-- Top utilization 44.9% against 52%, which the SRAM block's size keeps
-  out of reach at 2.5:1 (the arithmetic is in the specification).
+- Top design rules: 14 pins over the slew limit and 46 over the
+  capacitance limit at the slow corner, on long nets into the tiles and the
+  SRAM channels whose buffers `repair_design` judged on straight-line wires.
+  The ECO rounds now give each such net a stronger driver on the extracted
+  wires (commit 414afe0), which on a copy of the routed top left 0 slew and
+  9 capacitance pins; the whole run on that flow is still to come.
+- Top die area 2,901,490 um2 against the 2,800,000 um2 goal, and top
+  utilization 43.5% against 52%. Two outlines within the goal overflowed by
+  10,806 and 5,691 edges at placement. The spine and the south strip need
+  about 210 um and 145 um beside the fixed SRAM block, which no outline
+  within the goal gives (run record [outline](runs/top_outline.rst)).
+- Flat timing's latest clock arrival, 4.200 ns against the 4.0 ns budget at
+  the slow corner, while setup and hold pass.
+- Release 1.0: a clean `make signoff` and `signoff run --release` of the top
+  have not been run, and the top is not signed off.
 
 ## RTL freeze
 
@@ -105,12 +111,12 @@ the measured routed cell areas and the utilization targets give are:
 
 | level | routed cell area | at its target | outline |
 |---|---|---|---|
-| tile | 105,228 um2 | 181,400 um2 of core at 58%, 750 x 242 um on 64 rows | 770.40 x 249.48 um built (57.2%) |
-| top | 400,220 um2 own cells | 769,700 um2 beside 1,969,600 um2 of macros at 52%, 2,570 x 1,066 um | 2,702.88 x 1,081.08 um built (2.5:1, 44.9%) |
+| tile | 105,228 um2 | 181,400 um2 of core at 58%, 750 x 242 um on 64 rows | 759.84 x 249.48 um built (58.2%) |
+| top | 400,220 um2 own cells | 2,728,500 um2 of core at 52% beside the tile and SRAM outlines, about 2,640 x 1,055 um of die | 2,693.28 x 1,077.30 um built (2.5:1, 43.5%) |
 
-At the stack's height a 52% top would be 2,570 um wide, narrower than the
-2,628 um that the SRAM block, the spine, a tile and the aligner need side by
-side, so the top's outline is set by its macros and not by the target.
+The top at 52% did not route: the spine and the south strip need more
+tracks than that outline leaves beside the SRAM block, and the built
+outline is derived from those needs (run record [outline](runs/top_outline.rst)).
 
 ## Building and testing
 
@@ -145,3 +151,5 @@ committed files.
 - [Design review](doc/design_review.rst): faults found in the plan and their
   fixes
 - [Integration notes](doc/integration.rst): notes for chip integration
+- [Runs](runs/runs.rst): the runs table and a record of each run that
+  decided something
