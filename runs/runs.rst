@@ -137,3 +137,21 @@ estimates until those views come from the routed tile.
      - 13
      - not run
      - die 2,901,490, own cells 320,477
+   * - :doc:`top_clock_tree` and :doc:`top_design_rules`, routed
+     - a6a440c
+     - GDS, whole sign-off, 28 passed, electrical and die goal open
+     - +0.185
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - die 2,901,490, own cells 383,054
+   * - tile release run
+     - 46859b5
+     - whole sign-off with --release, SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - die 189,565
