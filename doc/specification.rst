@@ -324,9 +324,8 @@ Liberty view. Arrival is midway between early and late.
 On the layout of commit adfaf65, which had the stock tree, flat timing
 failed all three budgets at the slow corner: the registers spread by
 1.965 ns, the latest arrived at 4.644 ns, and the tiles' mean lay 0.860 ns
-before the top's. The routed layout of commit a6a440c, built with this tree,
-reads in flat timing (``make check-flat-func-slow`` and
-``check-flat-func-fast``):
+before the top's. The routed layout of commit 414afe0, built with this tree, reads in flat
+timing (``make check-flat-func-slow`` and ``check-flat-func-fast``):
 
 .. list-table::
    :header-rows: 1
@@ -336,27 +335,27 @@ reads in flat timing (``make check-flat-func-slow`` and
      - slow corner, late
      - fast corner, early
    * - top registers (3,040)
-     - 3.746 to 4.200 ns
-     - 1.358 to 1.523 ns
+     - 3.083 to 3.457 ns
+     - 1.204 to 1.351 ns
    * - tile registers (3,112)
-     - 3.902 to 4.131 ns
-     - 1.395 to 1.499 ns
+     - 3.201 to 3.411 ns
+     - 1.238 to 1.326 ns
    * - spread over both levels (budget 0.52 ns)
-     - 0.454 ns
-     - 0.166 ns
+     - 0.373 ns
+     - 0.147 ns
    * - tiles' mean from the top's (budget 0.10 ns)
      - -0.025 ns
-     - -0.005 ns
+     - -0.006 ns
    * - latest arrival (budget 4.0 ns)
-     - 4.200 ns, over
-     - 1.523 ns
+     - 3.457 ns
+     - 1.351 ns
 
-The latest arrival is 0.2 ns over its budget at the slow corner. The
-branch to the clock gates in the west half of the north SRAM channel, which
-runs about 950 um from the spine, set the balance target (3.405 ns at the
-slow corner before balancing, in the clock tree stage's log), and every
-other branch is padded to it. Setup and hold pass all the same (+0.185 ns
-and +0.035 ns flat), and the figure stands pending.
+The layout of commit a6a440c, with the same tree, read 4.200 ns for the
+latest arrival at the slow corner. The tree builder's clock net repair had
+buffered the port net while the taps still hung on it, and once the taps
+moved to their branches three of those buffers drove nothing and loaded
+``core_clk`` with 0.42 pF, which slowed the edge at the root to 0.78 ns.
+The clock tree stage now removes every buffer left without a load.
 
 Words cross between the clocks in the FIFO. The write and read pointers are
 Gray coded and pass through three-stage ``bsc_sync`` synchronizers. Each half

@@ -83,3 +83,53 @@ tile pin reads within 31 ps between flat timing and the top's run at the
 slow, typical and fast corners (setup at slow -0.021 to +0.011 ns, hold at
 fast -0.023 to +0.030 ns), where the old views were up to 0.70 ns
 optimistic. The top's run then read setup -0.160 ns, as flat timing did.
+
+Routed figures
+--------------
+
+The routed top of commit 414afe0 (the trunk-and-branch tree, with the
+buffers that the tree builder left without a load removed) reads in flat
+timing and in the top's whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - adfaf65, stock tree
+     - a6a440c
+     - 414afe0
+   * - flat setup, slow corner
+     - -0.167 ns
+     - +0.185 ns
+     - +0.068 ns
+   * - flat hold, fast corner
+     - -0.101 ns
+     - +0.035 ns
+     - +0.032 ns
+   * - top's own run, setup and hold
+     - +0.052 and +0.003 ns (old views)
+     - +0.185 and +0.039 ns
+     - see the runs table
+   * - clock spread over both levels, slow
+     - 1.965 ns
+     - 0.454 ns
+     - 0.373 ns
+   * - tiles' mean from the top's, slow
+     - -0.860 ns
+     - -0.025 ns
+     - -0.025 ns
+   * - latest clock arrival, slow
+     - 4.644 ns
+     - 4.200 ns
+     - 3.457 ns
+   * - ``core_clk`` edge at the pin, slow
+     - not read
+     - 0.782 ns
+     - 0.055 ns
+
+On a6a440c's layout three buffers that the tree builder's clock net repair
+had put on the port net, while the taps still hung on it, drove nothing
+once the taps moved to their branches, and loaded the port with 0.42 pF.
+The clock tree stage now removes every buffer without a load, which took
+0.74 ns off the latest arrival and brought it within its 4.0 ns budget.

@@ -79,3 +79,39 @@ fix alone read::
 and the extracted layout then had no pin over the slew limit and 9 over
 the capacitance limit (worst ``u_refresh_ctrl/active_bin[0]`` Q, 334 fF
 against 300 fF), with setup +0.23 ns at the slow corner.
+
+With the fix in both rounds, the rebuilt top (commit 414afe0, the same
+placement) read::
+
+    top: eco round 1, 98 nets over a design rule, 25 drivers sized up, 73 buffered
+    top: eco round 2, 11 nets over a design rule, 5 drivers sized up, 6 buffered
+    top: eco round 2, 0 antenna rounds
+    top: eco round 2, 0 router violations
+
+and the whole run's electrical check passed at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, slow corner
+     - adfaf65
+     - a6a440c
+     - 414afe0
+   * - pins over the slew limit
+     - 14
+     - 14
+     - 0
+   * - pins over the capacitance limit
+     - 56
+     - 46
+     - 0
+   * - setup slack after extraction
+     - +0.052 ns
+     - +0.185 ns
+     - +0.068 ns
+
+Setup came out 117 ps lower than on a6a440c's layout, with the worst path
+now at the decoder's head register (``u_pkt_decoder/head_payload[27]``).
+The clock tree changed between the two as well, and which change cost the
+margin was not read. Setup still passes in every mode and corner.
