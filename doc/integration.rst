@@ -11,11 +11,11 @@ one 1.2 V supply and has no pads. Command words come in on the west edge on
 so that they can run straight into the front-end link partition placed
 beside it.
 
-The figures on this page were read from the routed layout of commit a6a440c
-by ``make views`` at that commit, unless the text names another run or marks
-them as from the older layout (routed at commit adfaf65 and still in place
-at commit cb52a4b, with a 2,702.88 x 1,081.08 um outline, the test pins below
-the tile stack and the stock clock tree). After a new layout,
+The figures on this page were read from the routed layout of commit 414afe0
+by ``make views`` at commit a8d0ea7, unless the text names another run or
+marks them as from the older layout (routed at commit adfaf65 and still in
+place at commit cb52a4b, with a 2,702.88 x 1,081.08 um outline, the test pins
+below the tile stack and the stock clock tree). After a new layout,
 ``make views`` prints most of them again into
 ``build/views/bsc_top/views.txt``, the Liberty files give the arcs and pin
 capacitances, and the abstract gives single pins inside a group.
@@ -149,10 +149,10 @@ The static IR-drop limit is 3% of VDD (36 mV) from the chip's supply to any
 cell. The block's share is the sum of the tile's and the top's drops, as
 ``flow/checks/ir_sum.py`` adds them from the whole sign-off runs of the two
 levels. The drops below are from the older layout (tile at commit bd5fd3d,
-top at commit adfaf65) and have not been computed again for the layout of
-commit a6a440c. They are also estimates, since the sign-off power rests on
-one workload at the typical corner (73.9 mW for the whole block, SRAMs and
-tiles included, on the older layout).
+top at commit adfaf65) and have not been computed again for the later
+layouts of commits a6a440c and 414afe0. They are also estimates, since the
+sign-off power rests on one workload at the typical corner (73.9 mW for the
+whole block, SRAMs and tiles included, on the older layout).
 
 .. list-table::
    :header-rows: 1
@@ -221,53 +221,56 @@ of the registers beside them.
      - Liberty clock tree path
    * - ``core_clk``
      - slow
-     - 0.782 ns
-     - 3.433 ns
-     - 3.133 to 3.566 ns
-     - 2.399 to 3.726 ns
+     - 0.055 ns
+     - 3.169 ns
+     - 2.913 to 3.268 ns
+     - 2.139 to 3.456 ns
    * - ``core_clk``
      - typical
-     - 0.441 ns
-     - 2.159 ns
-     - 1.984 to 2.252 ns
-     - 1.519 to 2.393 ns
+     - 0.035 ns
+     - 2.001 ns
+     - 1.848 to 2.060 ns
+     - 1.357 to 2.228 ns
    * - ``core_clk``
      - fast
-     - 0.210 ns
-     - 1.443 ns
-     - 1.330 to 1.505 ns
-     - 1.011 to 1.585 ns
+     - 0.024 ns
+     - 1.357 ns
+     - 1.257 to 1.412 ns
+     - 0.912 to 1.494 ns
    * - ``fabric_clk``
      - slow
-     - 0.157 ns
-     - 1.085 ns
-     - 0.988 to 1.195 ns
-     - 0.966 to 1.195 ns
+     - 0.158 ns
+     - 1.089 ns
+     - 0.986 to 1.198 ns
+     - 0.964 to 1.198 ns
    * - ``fabric_clk``
      - typical
-     - 0.095 ns
-     - 0.682 ns
-     - 0.619 to 0.750 ns
-     - 0.607 to 0.753 ns
+     - 0.096 ns
+     - 0.685 ns
+     - 0.617 to 0.752 ns
+     - 0.606 to 0.755 ns
    * - ``fabric_clk``
      - fast
      - 0.055 ns
-     - 0.446 ns
+     - 0.447 ns
      - 0.398 to 0.491 ns
-     - 0.391 to 0.491 ns
+     - 0.390 to 0.491 ns
 
 The transition is what an ``sg13g2_buf_4`` gives at each clock pin, which is
 the driver that the block was signed off with. The Liberty arcs were written
 at that transition with the driver's own delay left out, so the chip times
 its clock buffer into the pin itself. The chip must give each clock pin an
 edge at least this sharp. The Liberty clock tree path is the earliest of the
-minimum arcs to the latest of the maximum arcs, over rise and fall.
+minimum arcs to the latest of the maximum arcs, over rise and fall. At the
+typical corner the rising maximum arc of ``core_clk`` (1.316 ns) lies below
+its rising minimum arc (1.357 ns), which that rule does not show.
 
-The pin capacitance is 497 fF on ``core_clk`` and 86 fF on ``fabric_clk`` at
-the slow corner (453 and 79 fF typical, 371 and 67 fF fast). In the routed
-database the ``core_clk`` pin drives three ``sg13g2_buf_16`` and three
-antenna diodes, and that load is why the same driver gives it a much slower
-edge than ``fabric_clk``.
+The pin capacitance is 20 fF on ``core_clk`` and 86 fF on ``fabric_clk`` at
+the slow corner (20 and 80 fF typical, 21 and 68 fF fast). In the final
+database the ``core_clk`` pin drives a single ``sg13g2_buf_16``, the root of
+the trunk, over 3 fF of wire, and the ``fabric_clk`` pin drives two
+``sg13g2_buf_8`` over 70 fF of wire (slow corner extraction). That load is
+why the same driver gives ``fabric_clk`` the slower edge.
 
 The port budgets count from the mean insertion at the block's registers. The
 chip's tree should therefore reach each clock pin earlier than the chip's own
@@ -368,42 +371,42 @@ of rise and fall):
      - fast
    * - ``refresh_strobe``
      - setup / hold
-     - -2.015 / 2.234
-     - -1.307 / 1.449
-     - -0.969 / 1.046
+     - -2.283 / 2.443
+     - -1.476 / 1.565
+     - -1.049 / 1.100
    * - ``pkt_data[0]``
      - setup / hold
-     - -0.106 / 0.483
-     - -0.107 / 0.335
-     - -0.091 / 0.242
+     - -0.208 / 0.569
+     - -0.161 / 0.380
+     - -0.117 / 0.263
    * - ``pkt_valid``
      - setup / hold
-     - 2.682 / -0.215
-     - 1.519 / -0.097
-     - 0.788 / -0.022
+     - 2.651 / -0.301
+     - 1.501 / -0.145
+     - 0.783 / -0.047
    * - ``code_data[0]``
      - clock-to-output, 20 fF
-     - 3.897
-     - 2.461
-     - 1.646
+     - 3.637
+     - 2.299
+     - 1.552
    * - ``code_valid``
      - clock-to-output, 20 fF
-     - 3.961
-     - 2.509
-     - 1.690
+     - 3.726
+     - 2.364
+     - 1.611
    * - ``pkt_ready``
      - clock-to-output, 30 fF
-     - 2.501
-     - 1.514
-     - 0.931
+     - 2.368
+     - 1.437
+     - 0.892
 
 All values are in ns. The negative setup times, the long hold of
 ``refresh_strobe`` and the long clock-to-output times are the insertion delay
 at work. Each timing session of ``make views`` also reads the arrival at
 ``code_data[0]``, ``code_valid`` and ``pkt_ready`` at the budget's load,
 without derates and with the clocks propagated over the extracted
-parasitics. The Liberty arcs lie 1 to 15 ps below the latest of these
-arrivals (15 ps for ``pkt_ready`` at the slow corner, at most 4 ps at the
+parasitics. The Liberty arcs lie 1 to 13 ps below the latest of these
+arrivals (13 ps for ``pkt_ready`` at the slow corner, at most 4 ps at the
 fast corner). The arcs carry no on-chip variation, so the chip's own derates
 apply to them as to any cell.
 
@@ -478,10 +481,10 @@ one clock domain to a chain. Chains 0 to 3 run through tiles 0 to 3 and hold
 no register of the top. Each tile has one chain through all of its 778
 flip-flops. Chains 4 to 6 share the top's 3,040 core registers and chain 7
 holds its 536 fabric registers. The top's chains were traced with OpenROAD
-in the routed database of commit a6a440c, from each ``scan_in`` pin through
-the scan inputs of its flip-flops to its ``scan_out`` pin. The tile's figure
-is the flip-flop count that ``make views`` gives for its database, and the
-chain inside the tile was not traced.
+in the final database of commit 414afe0's layout, from each ``scan_in`` pin
+through the scan inputs of its flip-flops to its ``scan_out`` pin. The
+tile's figure is the flip-flop count that ``make views`` gives for its
+database, and the chain inside the tile was not traced.
 
 .. list-table::
    :header-rows: 1
