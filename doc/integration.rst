@@ -600,8 +600,9 @@ layout they must be copied from ``build/views/bsc_top/`` and committed again.
 Open items
 ----------
 
-The items below stand open in the sign-off of the top, each with the figure
-of its last run. They bear on the views as noted.
+The items below stand open in the sign-off of the top (layout of commit
+414afe0), each with its figure. None of them changes the ports or the
+views.
 
 .. list-table::
    :header-rows: 1
@@ -610,35 +611,19 @@ of its last run. They bear on the views as noted.
    * - item
      - figure
      - effect on the hand-off
-   * - flat timing, functional, slow
-     - setup -0.167 ns (TNS -0.468 ns) inside tile 3 behind its temperature
-       input. Flat, the top's registers are clocked 0.3 to 2.0 ns later than
-       the tiles' at the slow corner.
-     - none at the ports, but the block does not yet meet its period flat
-   * - flat timing, functional and shift, fast
-     - hold -0.101 ns (TNS -0.174 ns in the functional mode) at an SRAM
-       capture register's scan input
-     - as above, for hold
-   * - top design rules
-     - 14 pins over the slew limit (worst 3.44 ns against 2.507 ns) and 56
-       over the capacitance limit (worst 534 fF against 300 fF) at the slow
-       corner
-     - internal nets only
-   * - top antennas
-     - 10 nets over the antenna ratio after routing (worst 345 against 200,
-       on Metal2)
-     - internal nets only
-   * - recorded hold slack
-     - -1.905 ns recorded by the whole run before the shift mode bounded its
-       clock crossings. A timing-only run on the same layout reads +0.003 ns.
-     - none once recorded again
+   * - die area
+     - 2,901,490 um2 (2,693.28 x 1,077.30 um) against the goal of
+       2,800,000 um2
+     - the slot for the block must take the larger outline
    * - top utilization
-     - 44.9% after routing against 52%, which the SRAM block's size keeps out
-       of reach at 2.5:1
+     - 44.0% after routing (36.4% placed) against 52%, which the SRAM
+       block's size and the tracks of the spine and the south strip keep out
+       of reach within the goal
      - none
 
-Every view above comes from a layout with these items open, and will be
-built again once the new floorplan is routed.
+Timing, design rules and antennas pass in the top's own run, and flat
+timing across both levels passes in both modes at the slow and fast
+corners.
 
 
 Host
