@@ -612,7 +612,7 @@ views.
      - figure
      - effect on the hand-off
    * - die area
-     - 2,901,490 um2 (2,693.28 x 1,077.30 um) against the goal of
+     - 2,901,471 um2 (2,693.28 x 1,077.30 um) against the goal of
        2,800,000 um2
      - the slot for the block must take the larger outline
    * - top utilization

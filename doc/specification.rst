@@ -632,7 +632,7 @@ The sizes are therefore derived from what routed:
    * - aligner column
      - 61.92 um
    * - die at 2.5:1
-     - 2,693.28 x 1,077.30 um (2,901,490 um2)
+     - 2,693.28 x 1,077.30 um (2,901,471 um2)
 
 The die is 3.6% over the 2,800,000 um2 goal and the top's utilization
 stays under 52%, so both stand pending. A spine of 210 um and a south strip

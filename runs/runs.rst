@@ -118,7 +118,7 @@ estimates until those views come from the routed tile.
      - not repaired
      - 10,806
      - not run
-     - die 2,787,261, own cells 323,134
+     - die 2,787,234, own cells 323,134
    * - :doc:`top_outline`, attempt 2 (goal width)
      - ac82046
      - detailed placement, global route
@@ -127,7 +127,7 @@ estimates until those views come from the routed tile.
      - not repaired
      - 5,691
      - not run
-     - die 2,799,870, own cells 322,557
+     - die 2,799,890, own cells 322,557
    * - :doc:`top_outline`, attempt 3 (from the needs)
      - d53fd60
      - detailed placement, global route
@@ -136,7 +136,7 @@ estimates until those views come from the routed tile.
      - not repaired
      - 13
      - not run
-     - die 2,901,490, own cells 320,477
+     - die 2,901,471, own cells 320,477
    * - :doc:`top_clock_tree` and :doc:`top_design_rules`, routed
      - a6a440c
      - GDS, whole sign-off, 28 passed, electrical and die goal open
@@ -145,7 +145,7 @@ estimates until those views come from the routed tile.
      - +0.039
      - 0
      - 0
-     - die 2,901,490, own cells 383,054
+     - die 2,901,471, own cells 383,054
    * - tile release run
      - 46859b5
      - whole sign-off with --release, SIGNOFF PASS
@@ -155,3 +155,12 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - die 189,565
+   * - :doc:`top_design_rules`, rebuilt top
+     - 414afe0
+     - GDS, whole sign-off, 29 passed, die goal open
+     - +0.068
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - die 2,901,471, own cells 387,970

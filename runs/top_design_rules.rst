@@ -115,3 +115,11 @@ Setup came out 117 ps lower than on a6a440c's layout, with the worst path
 now at the decoder's head register (``u_pkt_decoder/head_payload[27]``).
 The clock tree changed between the two as well, and which change cost the
 margin was not read. Setup still passes in every mode and corner.
+
+The whole run of the top on that layout printed FAIL on the electrical
+check only for its pending row, which nothing failed under any more. With
+the row removed, a run of the two classes on its own output folder
+(``signoff run signoff/bsc_top.toml --only electrical,antenna,goals``)
+passed both checks (excerpt in ``runs/excerpts/top_classes.txt``); its
+goals check could not run without the figures of the other checks, as a
+partial run cannot.

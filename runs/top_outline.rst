@@ -22,7 +22,7 @@ three-row channels (1,031.94 um) and one free row north and south of it. The
 width is the blocks side by side: the SRAM block (1,628.96 um), the spine at
 the 171.4 um that its 312 nets and its cells at 50% need, a tile and the
 aligner column (63.36 um). That gave a 2,642.88 x 1,054.62 um die
-(2,787,261 um2), a south strip 122.94 um high and a 171.52 um spine::
+(2,787,234 um2), a south strip 122.94 um high and a 171.52 um spine::
 
     top: south strip cells 136254 um2 at 72.5% of the strip
     top: own cells 323134 um2 over 2727315 um2 of core less 1959079 um2 of macros, utilization 42.1%
@@ -47,7 +47,7 @@ Attempt 2: the widest core within the goal
 ------------------------------------------
 
 Same height, with the core as wide as the goal allows (2,635.68 um, die
-2,654.88 x 1,054.62 um, 2,799,870 um2), which gives the spine 12 um more
+2,654.88 x 1,054.62 um, 2,799,890 um2), which gives the spine 12 um more
 (183.52 um). The south strip is unchanged::
 
     top: own cells 322557 um2 over 2739789 um2 of core less 1959079 um2 of macros, utilization 41.3%
@@ -82,7 +82,7 @@ SRAM block and the strip in whole rows, and the tiles share the remaining
 rows as channels. The spine is sized for its nets and for its cells at 40%,
 and the die is 2.5 times its height, with the spine taking the rest.
 
-That gives a die of 2,693.28 x 1,077.30 um (2,901,490 um2), a 145.62 um
+That gives a die of 2,693.28 x 1,077.30 um (2,901,471 um2), a 145.62 um
 south strip, five-row (18.90 um) tile channels and a 223.36 um spine::
 
     top: die 2693.28 x 1077.30 um (2.50:1), core 2674.08 x 1062.18 um
@@ -108,9 +108,9 @@ finished with no violations.
      - attempt 2
      - attempt 3
    * - die (um2)
-     - 2,787,261
-     - 2,799,870
-     - 2,901,490
+     - 2,787,234
+     - 2,799,890
+     - 2,901,471
    * - placed utilization
      - 42.1%
      - 41.3%

@@ -14,17 +14,18 @@ feeders, and the output aligner.
 The design is **not signed off**, and release 1.0 is not declared. The
 tile is signed off: a whole `signoff run --release` of `bsc_tile` gives
 SIGNOFF PASS (29 checks, [tile release excerpt](runs/excerpts/tile_release.txt)).
-The top is routed to GDS with the tiles and SRAMs merged, and its whole
-`signoff run` passes every check but two that stay open, the design rules
-on long nets and the die-area goal
-([top sign-off excerpt](runs/excerpts/top_signoff.txt)). Each open item is
-listed below and in `signoff/pending` with its figure.
+The top is routed to GDS with the tiles and SRAMs merged. Its whole
+`signoff run` passes 29 checks, timing, design rules, antennas, DRC and LVS
+among them, and leaves the die-area goal open; it printed FAIL only for a
+pending row on the electrical check that nothing failed under any more,
+and the row is gone ([top sign-off excerpt](runs/excerpts/top_signoff.txt)).
+Each open item is listed below and in `signoff/pending` with its figure.
 
 ## Targets
 
 Figures are from the commit and run named beside them; the runs are in the
 [runs table](runs/runs.rst). "Sign-off" means a whole `signoff run` of that
-level. The top's figures come from the routed layout of commit a6a440c
+level. The top's figures come from the routed layout of commit 414afe0
 (tile of commit ac82046).
 
 | target | required | measured | commit, run |
@@ -41,31 +42,31 @@ level. The top's figures come from the routed layout of commit a6a440c
 | tile layers | Metal1-4 signals, grid on Metal5 | met | ac82046, tile sign-off |
 | bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | ac82046, tile bit-slice report ([excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | ac82046, tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | 28 passed; electrical and die-area goal open | a6a440c, top sign-off |
-| top setup, slow corner, 5% OCV | slack >= 0 | +0.185 ns | a6a440c, top sign-off |
-| top hold, every mode and corner | slack >= 0 | +0.039 ns (fast) | a6a440c, top sign-off |
-| top slew and capacitance limits | none over | 14 pins over slew, 46 over capacitance at slow (open) | a6a440c, top sign-off |
-| top antennas | none | 0 | a6a440c, top sign-off |
-| top global-route overflow | 0 | 0 | a6a440c, top global route stage |
-| top router violations | 0 | 0 | a6a440c, top sign-off |
-| top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass | a6a440c, top sign-off |
-| top static IR drop | at most 2% (of 3%) | 0.230% | a6a440c, top sign-off |
-| top power, sustained workload | stated | 91.28 mW | a6a440c, top sign-off |
-| top die area | at most 2,800,000 um2 | 2,901,490 um2 (open) | a6a440c, top sign-off |
-| outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | a6a440c, floorplan check |
-| top utilization | 52% | 43.5% routed, 36.4% placed (open) | a6a440c, floorplan check |
-| channels between tiles | at most 30 um | 18.90 um | a6a440c, floorplan check |
-| pin edges | packets west, codes east, test south | met | a6a440c, floorplan check |
-| first code after strobe | at most 14 cycles | 12, every code at its exact cycle on the final netlists | a6a440c, top sign-off bench and gate simulation |
-| refresh | at most 280 cycles | 267 | a6a440c, top sign-off bench |
-| mutants, top bench | 26 of 30, 70% of control | 30 of 30, 100% | a6a440c, top sign-off |
-| coverage | 90% lines and branches | 100%, 100% | a6a440c, top sign-off |
-| flat timing, both levels linked | slack >= 0 | setup +0.185 ns, hold +0.035 ns, both modes | a6a440c, own check |
-| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.454 ns, -0.025 ns | a6a440c, own check |
-| flat latest clock arrival | at most 4.0 ns | 4.200 ns at slow (open) | a6a440c, own check |
-| scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain) | a6a440c, own check |
-| TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | a6a440c, own check |
-| landing check time | about 20 minutes | 9 min on a clean clone | 3a3e886, `.ci/run` |
+| top sign-off, every check | SIGNOFF PASS | 29 passed; die-area goal open | 414afe0, top sign-off |
+| top setup, slow corner, 5% OCV | slack >= 0 | +0.068 ns | 414afe0, top sign-off |
+| top hold, every mode and corner | slack >= 0 | +0.033 ns (fast) | 414afe0, top sign-off |
+| top slew and capacitance limits | none over | none over, every corner | 414afe0, top sign-off |
+| top antennas | none | 0 | 414afe0, top sign-off |
+| top global-route overflow | 0 | 0 | 414afe0, top global route stage |
+| top router violations | 0 | 0 | 414afe0, top sign-off |
+| top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass | 414afe0, top sign-off |
+| top static IR drop | at most 2% (of 3%) | 0.230% (0.323% with the tile, own check) | 414afe0, top sign-off |
+| top power, sustained workload | stated | 91.34 mW | 414afe0, top sign-off |
+| top die area | at most 2,800,000 um2 | 2,901,471 um2 (open) | 414afe0, top sign-off |
+| outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | 414afe0, floorplan check |
+| top utilization | 52% | 44.0% routed, 36.4% placed (open) | 414afe0, floorplan check |
+| channels between tiles | at most 30 um | 18.90 um | 414afe0, floorplan check |
+| pin edges | packets west, codes east, test south | met | 414afe0, floorplan check |
+| first code after strobe | at most 14 cycles | 12 in the bench, whose exact-cycle checks also pass on the final netlists | 414afe0, top sign-off bench and gate simulation |
+| refresh | at most 280 cycles | 267 | 414afe0, top sign-off bench |
+| mutants, top bench | 26 of 30, 70% of control | 30 of 30, 100% | 414afe0, top sign-off |
+| coverage | 90% lines and branches | 100%, 100% | 414afe0, top sign-off |
+| flat timing, both levels linked | slack >= 0 | setup +0.068 ns, hold +0.032 ns, both modes | 414afe0, own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.373 ns, -0.025 ns | 414afe0, own check |
+| flat latest clock arrival | at most 4.0 ns | 3.457 ns at slow | 414afe0, own check |
+| scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain) | 414afe0, own check |
+| TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | 414afe0, own check |
+| landing check time | about 20 minutes | 9 min 7 s on a clean clone | c92e708, `.ci/run` |
 
 ## What is closed
 
@@ -75,8 +76,9 @@ level. The top's figures come from the routed layout of commit a6a440c
 - `bsc_tile` at 58% from RTL to GDS and views, signed off by the `signoff`
   command with `--release`, on its own bench.
 - `bsc_top` from RTL to GDS on the outline derived from its measured needs,
-  with no router violations and no antenna violations, timing met in every
-  mode and corner by the top's run and by flat timing across both levels.
+  with no router, antenna or design-rule violations, and timing met in
+  every mode and corner by the top's run and by flat timing across both
+  levels (run record [antennas and design rules](runs/top_design_rules.rst)).
 - The top's clock tree as a trunk up the spine with balanced branches, and
   flat and hierarchical timing in agreement within 31 ps at every tile pin
   (run record [clock tree and flat timing](runs/top_clock_tree.rst)).
@@ -86,21 +88,13 @@ level. The top's figures come from the routed layout of commit a6a440c
 
 ## What is open
 
-- Top design rules: 14 pins over the slew limit and 46 over the
-  capacitance limit at the slow corner, on long nets into the tiles and the
-  SRAM channels whose buffers `repair_design` judged on straight-line wires.
-  The ECO rounds now give each such net a stronger driver on the extracted
-  wires (commit 414afe0), which on a copy of the routed top left 0 slew and
-  9 capacitance pins; the whole run on that flow is still to come.
-- Top die area 2,901,490 um2 against the 2,800,000 um2 goal, and top
-  utilization 43.5% against 52%. Two outlines within the goal overflowed by
+- Top die area 2,901,471 um2 against the 2,800,000 um2 goal, and top
+  utilization 44.0% against 52%. Two outlines within the goal overflowed by
   10,806 and 5,691 edges at placement. The spine and the south strip need
   about 210 um and 145 um beside the fixed SRAM block, which no outline
   within the goal gives (run record [outline](runs/top_outline.rst)).
-- Flat timing's latest clock arrival, 4.200 ns against the 4.0 ns budget at
-  the slow corner, while setup and hold pass.
-- Release 1.0: a clean `make signoff` and `signoff run --release` of the top
-  have not been run, and the top is not signed off.
+- Release 1.0: a clean `make signoff` and a `signoff run --release` of the
+  top have not been run, and the top is not signed off.
 
 ## RTL freeze
 
