@@ -80,8 +80,9 @@ level. The top's figures come from the routed layout of commit 414afe0
   every mode and corner by the top's run and by flat timing across both
   levels (run record [antennas and design rules](runs/top_design_rules.rst)).
 - The top's clock tree as a trunk up the spine with balanced branches, and
-  flat and hierarchical timing in agreement within 31 ps at every tile pin
-  (run record [clock tree and flat timing](runs/top_clock_tree.rst)).
+  the tile's views corrected, so that flat and hierarchical timing agree
+  within 31 ps at every functional tile pin (measured on commit adfaf65's
+  layout; run record [clock tree and flat timing](runs/top_clock_tree.rst)).
 - Hand-off views of both levels by `make views`, and the
   [integration notes](doc/integration.rst).
 - The landing check at 9 minutes.
