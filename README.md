@@ -66,7 +66,7 @@ level. The top's figures come from the routed layout of commit 414afe0
 | flat latest clock arrival | at most 4.0 ns | 3.457 ns at slow | 414afe0, own check |
 | scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain) | 414afe0, own check |
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | 414afe0, own check |
-| landing check time | about 20 minutes | 9 min 7 s on a clean clone | c92e708, `.ci/run` |
+| landing check time | about 20 minutes | 6 min 43 s on a clean clone (9 min beside a routing run) | 6a4effc, `.ci/run` |
 
 ## What is closed
 
@@ -85,7 +85,7 @@ level. The top's figures come from the routed layout of commit 414afe0
   layout; run record [clock tree and flat timing](runs/top_clock_tree.rst)).
 - Hand-off views of both levels by `make views`, and the
   [integration notes](doc/integration.rst).
-- The landing check at 9 minutes.
+- The landing check at 7 to 9 minutes.
 
 ## What is open
 
