@@ -164,3 +164,12 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - die 2,901,471, own cells 387,970
+   * - top release run
+     - 02c321b (layout 414afe0)
+     - whole sign-off with --release, SIGNOFF FAIL on the die-area goal
+     - +0.068
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - die 2,901,471

@@ -19,7 +19,10 @@ The top is routed to GDS with the tiles and SRAMs merged. Its whole
 among them, and leaves the die-area goal open; it printed FAIL only for a
 pending row on the electrical check that nothing failed under any more,
 and the row is gone ([top sign-off excerpt](runs/excerpts/top_signoff.txt)).
-Each open item is listed below and in `signoff/pending` with its figure.
+`signoff run --release` of the top then gave SIGNOFF FAIL with 31 checks
+passed and only the die-area goal failed, since a release admits no open
+item ([top release excerpt](runs/excerpts/top_release.txt)). Each open item
+is listed below and in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -42,7 +45,7 @@ level. The top's figures come from the routed layout of commit 414afe0
 | tile layers | Metal1-4 signals, grid on Metal5 | met | ac82046, tile sign-off |
 | bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | ac82046, tile bit-slice report ([excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | ac82046, tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | 29 passed; die-area goal open | 414afe0, top sign-off |
+| top sign-off, every check | SIGNOFF PASS | 29 passed, die-area goal open; `--release`: 31 passed, die-area goal failed | 414afe0, top sign-off and release run |
 | top setup, slow corner, 5% OCV | slack >= 0 | +0.068 ns | 414afe0, top sign-off |
 | top hold, every mode and corner | slack >= 0 | +0.033 ns (fast) | 414afe0, top sign-off |
 | top slew and capacitance limits | none over | none over, every corner | 414afe0, top sign-off |
@@ -94,8 +97,9 @@ level. The top's figures come from the routed layout of commit 414afe0
   10,806 and 5,691 edges at placement. The spine and the south strip need
   about 210 um and 145 um beside the fixed SRAM block, which no outline
   within the goal gives (run record [outline](runs/top_outline.rst)).
-- Release 1.0: a clean `make signoff` and a `signoff run --release` of the
-  top have not been run, and the top is not signed off.
+- Release 1.0: `signoff run --release` of the top fails on the die-area
+  goal alone (31 checks pass, commit 02c321b on 414afe0's layout), and a
+  clean `make signoff` has not been run, so the release is not declared.
 
 ## RTL freeze
 
