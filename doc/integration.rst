@@ -11,11 +11,11 @@ one 1.2 V supply and has no pads. Command words come in on the west edge on
 so that they can run straight into the front-end link partition placed
 beside it.
 
-The figures on this page were read from the routed layout of commit 414afe0
-by ``make views`` at commit a8d0ea7, unless the text names another run or
-marks them as from the older layout (routed at commit adfaf65 and still in
-place at commit cb52a4b, with a 2,702.88 x 1,081.08 um outline, the test pins
-below the tile stack and the stock clock tree). After a new layout,
+This page describes release 1.0, the design of commit e5e648d. Its figures
+were read from the clean ``make signoff`` of that commit, which rebuilt the
+layouts of commits ac82046 (tile) and 414afe0 (top) exactly, and from
+``make views`` on that build, unless the text names another run. After a
+new layout,
 ``make views`` prints most of them again into
 ``build/views/bsc_top/views.txt``, the Liberty files give the arcs and pin
 capacitances, and the abstract gives single pins inside a group.
@@ -148,11 +148,10 @@ under that rule.
 The static IR-drop limit is 3% of VDD (36 mV) from the chip's supply to any
 cell. The block's share is the sum of the tile's and the top's drops, as
 ``flow/checks/ir_sum.py`` adds them from the whole sign-off runs of the two
-levels. The drops below are from the older layout (tile at commit bd5fd3d,
-top at commit adfaf65) and have not been computed again for the later
-layouts of commits a6a440c and 414afe0. They are also estimates, since the
-sign-off power rests on one workload at the typical corner (73.9 mW for the
-whole block, SRAMs and tiles included, on the older layout).
+levels. The drops below are from the clean ``make signoff`` of commit
+e5e648d. They are estimates, since the sign-off power rests on one
+workload at the typical corner (91.34 mW for the whole block, SRAMs and
+tiles included, of which 11.28 mW is each tile's).
 
 .. list-table::
    :header-rows: 1
@@ -164,15 +163,15 @@ whole block, SRAMs and tiles included, on the older layout).
      - block
      - left to the chip
    * - VDD
-     - 0.063%
-     - 0.243%
-     - 0.305%
-     - 2.695% (32.3 mV)
+     - 0.080%
+     - 0.222%
+     - 0.302%
+     - 2.698% (32.4 mV)
    * - VSS
-     - 0.081%
-     - 0.253%
-     - 0.335%
-     - 2.665% (32.0 mV)
+     - 0.093%
+     - 0.230%
+     - 0.323%
+     - 2.677% (32.1 mV)
 
 
 Clocks
@@ -468,8 +467,10 @@ n + 12 + k.
      - 266
      - none
 
-The whole sign-off bench of the top measured 12 and 267 on the older layout
-(commit adfaf65). The rules for when a strobe is accepted are given in the
+The whole sign-off bench of the top measured 12 and 267 in the clean
+``make signoff`` of commit e5e648d, and the same bench checks every code of
+all four tiles at its exact cycle on the final netlists there (12 runs in
+the gate simulation, all passed). The rules for when a strobe is accepted are given in the
 interface specification, section Strobe timing.
 
 
@@ -531,7 +532,6 @@ Hand-off views
 --------------
 
 ``make views`` builds every view of both levels from their final databases.
-On the older layout that took about two and a half minutes at two threads.
 ``make views-top`` and ``make views-tile`` build one level. Neither restarts
 a stage of the flow: the final databases come from ``make top-gds`` and
 ``make tile-final``, and ``make signoff`` runs ``make views`` after them.
@@ -596,12 +596,21 @@ each marked as generated on its first line. The top's sign-off holds them
 equal to the ones that ``make views`` builds (``[[rebuilt]]``), so after a new
 layout they must be copied from ``build/views/bsc_top/`` and committed again.
 
+The bit-sliced placement of each tile's datapath registers is part of the
+hand-off too. ``flow/tile/bitslice.tcl`` computes the sites and places the
+registers during the tile's placement, and writes them to
+``build/tile/bitslice_sites.tsv``. ``flow/tile/bitslice_report.tcl`` reads
+the routed database against those sites (``make tile-final-bitslice``, into
+``build/tile/reports/6_final_bitslice.rpt``). In release 1.0 all 774
+registers lie on their sites (0.000 um at most, against 95% within 2 um and
+none beyond 10 um).
+
 
 Open items
 ----------
 
-The items below stand open in the sign-off of the top (layout of commit
-414afe0), each with its figure. None of them changes the ports or the
+The items below stand open in the sign-off of the top in release 1.0, each
+with its figure. None of them changes the ports or the
 views.
 
 .. list-table::

@@ -493,7 +493,7 @@ The placement follows these rules:
   two layers at a 0.48 um pitch, half use gives one net per 0.48 um, and
   420 x 0.48 um is about 200 um.
 * The four tiles are stacked at the east side, tile 0 at the south, with
-  plain 20 um channels between them (the limit is 30 um). The aligner column
+  plain channels between them (18.90 um as built, the limit is 30 um). The aligner column
   lies between the tiles and the east edge, so each tile's codes go straight
   east.
 * The ``code_data`` pins run from south to north in bit order on the east

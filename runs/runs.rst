@@ -173,3 +173,37 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - die 2,901,471
+   * - ``make signoff``, clean clone, both levels (:download:`excerpt <excerpts/make_signoff.txt>`)
+     - e5e648d
+     - GDS and views of both levels, whole sign-off of each, own checks: 0 of 7 steps failed; tile SIGNOFF PASS, top SIGNOFF OPEN on the die-area goal
+     - +0.068
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - die 2,901,471, own cells 387,970
+   * - tile release run, on that build
+     - e5e648d
+     - whole sign-off with --release, SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - die 189,565
+   * - top release run, on that build
+     - e5e648d
+     - whole sign-off with --release, SIGNOFF FAIL on the die-area goal
+     - +0.068
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - die 2,901,471
+
+The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
+empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts
+exactly: its final DEFs equal those of the tile at commit ac82046 and the
+top at commit 414afe0 (compared with their date lines left out), and its
+top LEF and three Liberty views equal the committed ones byte for byte. The
+two release runs read that build, each with its own output folder.

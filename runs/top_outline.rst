@@ -128,3 +128,18 @@ Attempt 3 is kept. Its die is 3.6% over the goal and its routed utilization
 8.5 points under 52%, and both stand pending with these figures. What
 limits them is the SRAM block's fixed size beside the tracks that the
 spine and the south strip need.
+
+What was not tried
+------------------
+
+Moving the lane bus registers (256 flip-flops and their gates, about 19,500
+um2 with growth) from the spine into the east ends of the SRAM channels
+would leave the spine its row seeds only and narrow its need from 209.8 um
+to about 163 um, set by the cells at 40%. A die within the goal at that
+width (2,633.3 um) may then be at most 1,063.3 um high, a 277-row core,
+which leaves the south strip 130.5 um and its cells at about 67%. That lies
+between the 60% that routed and the 72.5% that overflowed by some 300 edges
+in attempt 1, and the east SRAM column's pin field would hold the bus
+registers at about 57%. Every other region is fixed by the macros or by
+routing already measured, so this was judged too narrow to run, and no
+layout rests on it.

@@ -11,65 +11,77 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The
-tile is signed off: a whole `signoff run --release` of `bsc_tile` gives
-SIGNOFF PASS (29 checks, [tile release excerpt](runs/excerpts/tile_release.txt)).
-The top is routed to GDS with the tiles and SRAMs merged. Its whole
-`signoff run` passes 29 checks, timing, design rules, antennas, DRC and LVS
-among them, and leaves the die-area goal open; it printed FAIL only for a
-pending row on the electrical check that nothing failed under any more,
-and the row is gone ([top sign-off excerpt](runs/excerpts/top_signoff.txt)).
-`signoff run --release` of the top then gave SIGNOFF FAIL with 31 checks
-passed and only the die-area goal failed, since a release admits no open
-item ([top release excerpt](runs/excerpts/top_release.txt)). Each open item
-is listed below and in `signoff/pending` with its figure.
+Release 1.0 is the design of commit e5e648d. One `make signoff` of that
+commit, in a fresh clone with `build/` empty, rebuilt both levels from RTL
+to GDS and hand-off views, ran the `signoff` command on each level and ran
+the project's own checks, with 0 of 7 steps failed, in 1 h 33 min
+([excerpt](runs/excerpts/make_signoff.txt)). Later commits change only the
+documents and run records.
+
+The design is **not signed off**. The tile is: `signoff run --release` of
+`bsc_tile` gives SIGNOFF PASS with 29 checks
+([tile release excerpt](runs/excerpts/tile_release.txt)). The top passes 31
+checks, among them timing in every mode and corner, design rules,
+antennas, DRC, LVS, IR drop, the bench on the final netlists and the
+mutants, and misses one goal, the die area. Its whole run therefore reads
+SIGNOFF OPEN ([top sign-off excerpt](runs/excerpts/top_signoff.txt)), and
+`signoff run --release`, which admits no open item, reads SIGNOFF FAIL
+([top release excerpt](runs/excerpts/top_release.txt)). The open items are:
+
+| item | measured | target | cause |
+|---|---|---|---|
+| top die area | 2,901,471 um2 (2,693.28 x 1,077.30 um) | at most 2,800,000 um2 | two outlines within the goal overflowed at placement (10,806 and 5,691 edges); the spine and the south strip need about 210 um and 145 um beside the fixed SRAM block ([outline record](runs/top_outline.rst)) |
+| top utilization | 44.0% routed, 36.4% placed | 52% (41.6% placed) | the same outline |
 
 ## Targets
 
-Figures are from the commit and run named beside them; the runs are in the
-[runs table](runs/runs.rst). "Sign-off" means a whole `signoff run` of that
-level. The top's figures come from the routed layout of commit 414afe0
-(tile of commit ac82046).
+Every figure comes from the clean `make signoff` of commit e5e648d or from
+the two release runs on its build, unless the row names another run. The
+[runs table](runs/runs.rst) lists them. "Sign-off" is the whole
+`signoff run` of that level inside `make signoff`.
 
-| target | required | measured | commit, run |
+| target | required | measured | run |
 |---|---|---|---|
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | 46859b5 (layout ac82046), tile release run |
-| tile setup, slow corner, 5% OCV | slack >= 0 | +0.014 ns | ac82046, tile sign-off |
-| tile hold, fast corner | slack >= 0 | +0.073 ns | ac82046, tile sign-off |
-| tile DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0, 0 | ac82046, tile sign-off |
-| tile static IR drop | at most 1% (of 3%) | 0.094% | ac82046, tile sign-off |
-| tile mutants, the tile's own bench | 26 of 30, 70% of control | 29 of 30, 11 of 14 control (78.6%) | ac82046, tile sign-off |
-| tile utilization | 58% | 58.2% | ac82046, floorplan check |
-| tile die area | at most 190,000 um2 | 189,565 um2 (759.84 x 249.48 um) | ac82046, tile sign-off |
-| tile power, sustained workload | stated | 11.28 mW | ac82046, tile sign-off |
-| tile layers | Metal1-4 signals, grid on Metal5 | met | ac82046, tile sign-off |
-| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | ac82046, tile bit-slice report ([excerpt](runs/excerpts/tile_bitslice.txt)) |
-| largest register distance from site | at most 10 um | 0.000 um | ac82046, tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | 29 passed, die-area goal open; `--release`: 31 passed, die-area goal failed | 414afe0, top sign-off and release run |
-| top setup, slow corner, 5% OCV | slack >= 0 | +0.068 ns | 414afe0, top sign-off |
-| top hold, every mode and corner | slack >= 0 | +0.033 ns (fast) | 414afe0, top sign-off |
-| top slew and capacitance limits | none over | none over, every corner | 414afe0, top sign-off |
-| top antennas | none | 0 | 414afe0, top sign-off |
-| top global-route overflow | 0 | 0 | 414afe0, top global route stage |
-| top router violations | 0 | 0 | 414afe0, top sign-off |
-| top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass | 414afe0, top sign-off |
-| top static IR drop | at most 2% (of 3%) | 0.230% (0.323% with the tile, own check) | 414afe0, top sign-off |
-| top power, sustained workload | stated | 91.34 mW | 414afe0, top sign-off |
-| top die area | at most 2,800,000 um2 | 2,901,471 um2 (open) | 414afe0, top sign-off |
-| outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | 414afe0, floorplan check |
-| top utilization | 52% | 44.0% routed, 36.4% placed (open) | 414afe0, floorplan check |
-| channels between tiles | at most 30 um | 18.90 um | 414afe0, floorplan check |
-| pin edges | packets west, codes east, test south | met | 414afe0, floorplan check |
-| first code after strobe | at most 14 cycles | 12 in the bench, whose exact-cycle checks also pass on the final netlists | 414afe0, top sign-off bench and gate simulation |
-| refresh | at most 280 cycles | 267 | 414afe0, top sign-off bench |
-| mutants, top bench | 26 of 30, 70% of control | 30 of 30, 100% | 414afe0, top sign-off |
-| coverage | 90% lines and branches | 100%, 100% | 414afe0, top sign-off |
-| flat timing, both levels linked | slack >= 0 | setup +0.068 ns, hold +0.032 ns, both modes | 414afe0, own check |
-| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.373 ns, -0.025 ns | 414afe0, own check |
-| flat latest clock arrival | at most 4.0 ns | 3.457 ns at slow | 414afe0, own check |
-| scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain) | 414afe0, own check |
-| TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | 414afe0, own check |
-| landing check time | about 20 minutes | 6 min 43 s on a clean clone (9 min beside a routing run) | 6a4effc, `.ci/run` |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | tile sign-off and tile release run |
+| tile setup, slow corner, 5% OCV | slack >= 0 | +0.014 ns | tile sign-off |
+| tile hold, fast corner | slack >= 0 | +0.073 ns | tile sign-off |
+| tile DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0, 0 | tile sign-off |
+| tile static IR drop | at most 1% (of 3%) | 0.0935% | tile sign-off |
+| tile mutants, the tile's own bench | 26 of 30, 70% of control | 29 of 30, 11 of 14 control (78.6%) | tile release run |
+| tile utilization | 58% | 58.2% | floorplan check, final |
+| tile die area | at most 190,000 um2 | 189,565 um2 (759.84 x 249.48 um) | tile sign-off |
+| tile power, sustained workload | stated | 11.28 mW (typical corner) | tile sign-off |
+| tile layers | Metal1-4 signals, grid on Metal5 | met | tile sign-off, floorplan check |
+| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | tile bit-slice report on the routed tile ([excerpt](runs/excerpts/tile_bitslice.txt)) |
+| largest register distance from site | at most 10 um | 0.000 um | tile bit-slice report |
+| top sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN, 31 passed, die-area goal open; `--release`: SIGNOFF FAIL on that goal | top sign-off and top release run |
+| top setup, slow corner, 5% OCV | slack >= 0 | +0.068 ns | top sign-off |
+| top hold, every mode and corner | slack >= 0 | +0.033 ns (fast) | top sign-off |
+| top slew and capacitance limits | none over | none over, every corner | top sign-off |
+| top antennas | none | 0 | top sign-off |
+| top global-route overflow | 0 | 0 | top global route stage |
+| top router violations | 0 | 0 | top route and both ECO rounds |
+| top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass | top sign-off |
+| top static IR drop | at most 2% (of 3%) | 0.230% | top sign-off |
+| block static IR drop, tile and top added | at most 3% | 0.323% | own check |
+| top power, sustained workload | stated | 91.34 mW for the whole block, tiles and SRAMs included (typical corner) | top sign-off |
+| top die area | at most 2,800,000 um2 | 2,901,471 um2 (open) | top sign-off |
+| outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | floorplan check, final |
+| top utilization | 52% | 44.0% routed, 36.4% placed (open) | floorplan check, final and placed |
+| channels between tiles | at most 30 um | 18.90 um | floorplan check, final |
+| pin edges | packets west, codes east, test south | met | floorplan check, final |
+| first code after strobe | at most 14 cycles | 12 | top sign-off, bench |
+| refresh | at most 280 cycles | 267 | top sign-off, bench |
+| every code at its fixed cycle, all four tiles, final netlists | pass | pass, 12 bench runs on the final netlists | top sign-off, gate simulation |
+| mutants, top bench | 26 of 30, 70% of control | 30 of 30, 100% | top sign-off |
+| coverage | 90% lines and branches | 100%, 100% | top sign-off |
+| flat timing, both levels linked | slack >= 0 | setup +0.068 ns, hold +0.032 ns, both modes | own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.373 ns, -0.025 ns (slow) | own check |
+| flat latest clock arrival | at most 4.0 ns | 3.457 ns (slow) | own check |
+| scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain, 778) | own check |
+| no unknown control output after reset | pass | pass | own check (xcheck) |
+| TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
+| landing check time | about 20 minutes | 6 min 43 s on a clean clone | commit 6a4effc, `.ci/run` |
 
 ## What is closed
 
@@ -81,25 +93,22 @@ level. The top's figures come from the routed layout of commit 414afe0
 - `bsc_top` from RTL to GDS on the outline derived from its measured needs,
   with no router, antenna or design-rule violations, and timing met in
   every mode and corner by the top's run and by flat timing across both
-  levels (run record [antennas and design rules](runs/top_design_rules.rst)).
-- The top's clock tree as a trunk up the spine with balanced branches, and
-  the tile's views corrected, so that flat and hierarchical timing agree
-  within 31 ps at every functional tile pin (measured on commit adfaf65's
-  layout; run record [clock tree and flat timing](runs/top_clock_tree.rst)).
-- Hand-off views of both levels by `make views`, and the
-  [integration notes](doc/integration.rst).
+  levels (run records [outline](runs/top_outline.rst),
+  [clock tree and flat timing](runs/top_clock_tree.rst),
+  [antennas and design rules](runs/top_design_rules.rst)).
+- Requirements 2 and 3 on the final layout: every code at its fixed cycle
+  on the final netlists, and the bit-sliced registers on their sites.
+- Hand-off views of both levels by `make views`, listed with what each
+  rests on in the [integration notes](doc/integration.rst).
 - The landing check at 7 to 9 minutes.
 
 ## What is open
 
-- Top die area 2,901,471 um2 against the 2,800,000 um2 goal, and top
-  utilization 44.0% against 52%. Two outlines within the goal overflowed by
-  10,806 and 5,691 edges at placement. The spine and the south strip need
-  about 210 um and 145 um beside the fixed SRAM block, which no outline
-  within the goal gives (run record [outline](runs/top_outline.rst)).
-- Release 1.0: `signoff run --release` of the top fails on the die-area
-  goal alone (31 checks pass, commit 02c321b on 414afe0's layout), and a
-  clean `make signoff` has not been run, so the release is not declared.
+- The top's die area and utilization, in the table above and in
+  `signoff/pending`. Three outlines were placed and routed globally, and
+  the arithmetic of the record shows no outline within the goal that gives
+  the spine and the south strip the tracks that they need beside the SRAM
+  block.
 
 ## RTL freeze
 
@@ -111,7 +120,7 @@ the measured routed cell areas and the utilization targets give are:
 | level | routed cell area | at its target | outline |
 |---|---|---|---|
 | tile | 105,228 um2 | 181,400 um2 of core at 58%, 750 x 242 um on 64 rows | 759.84 x 249.48 um built (58.2%) |
-| top | 400,220 um2 own cells | 2,728,500 um2 of core at 52% beside the tile and SRAM outlines, about 2,640 x 1,055 um of die | 2,693.28 x 1,077.30 um built (2.5:1, 43.5%) |
+| top | 400,220 um2 own cells | 2,728,500 um2 of core at 52% beside the tile and SRAM outlines, about 2,640 x 1,055 um of die | 2,693.28 x 1,077.30 um built (2.5:1, 44.0%) |
 
 The top at 52% did not route: the spine and the south strip need more
 tracks than that outline leaves beside the SRAM block, and the built
@@ -139,7 +148,10 @@ views for the top), `make tile-signoff` (whole sign-off of the tile),
 notes), `make top-signoff`, `make own-checks` (the project's own scripts)
 and `make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files.
+committed files. On a clean clone `make signoff` takes about an hour and a
+half at 8 threads. The release runs are `signoff run signoff/bsc_tile.toml
+--release` and the same for `bsc_top`, each with an `--out` folder of its
+own, after `make signoff`.
 
 ## Documents
 
