@@ -81,7 +81,7 @@ the two release runs on its build, unless the row names another run. The
 | scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain, 778) | own check |
 | no unknown control output after reset | pass | pass | own check (xcheck) |
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
-| landing check time | about 20 minutes | 6 min 43 s on a clean clone | commit 6a4effc, `.ci/run` |
+| landing check time | about 20 minutes | 5 min 51 s on a clean clone | commit 43f9cc9, `.ci/run` |
 
 ## What is closed
 
