@@ -15,9 +15,11 @@ TOP_UNITS = bsc_clock_gate bsc_sync bsc_reset_sync bsc_sram_512x64 \
     bsc_taper_table bsc_sram_feeder bsc_output_aligner bsc_top
 
 # BEAMS_PER_PASS comes from the configuration package, which a run at the
-# other value replaces by its own copy.
-CONFIG_PKG ?= $(PROJECT_ROOT)/rtl/bsc_config_pkg.sv
-export VERILOG_FILES = $(CONFIG_PKG) $(foreach unit,$(TILE_UNITS) $(TOP_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
+# other value replaces by its own copy. Revision B synthesizes its patched
+# copy of the RTL from a folder under build/.
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+CONFIG_PKG ?= $(RTL_DIR)/bsc_config_pkg.sv
+export VERILOG_FILES = $(CONFIG_PKG) $(foreach unit,$(TILE_UNITS) $(TOP_UNITS),$(RTL_DIR)/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = bsc_tile
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_canonicalize.tcl
