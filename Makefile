@@ -6,6 +6,7 @@ all: tile-place
 include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/revb_eco.mk
 include flow/views.mk
 
 SIGNOFF_CORES := 8
