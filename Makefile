@@ -7,15 +7,16 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
 include flow/views.mk
+include flow/revb.mk
 
 SIGNOFF_CORES := 8
 
 # Landing checks
-# The function checks of both levels, the tile through placement, the top
-# through placement, the early sign-off of each placed level, and the
-# floorplan targets of both. The top is placed in a folder of its own
-# against the placed tile's abstract, whose timing is an estimate, so that
-# the tile need not be routed first.
+# The function checks of both levels and of revision B's top, the tile
+# through placement, the top through placement, the early sign-off of each
+# placed level, and the floorplan targets of both. The top is placed in a
+# folder of its own against the placed tile's abstract, whose timing is an
+# estimate, so that the tile need not be routed first.
 CI_TOP_BUILD := build/ci/top
 .PHONY: ci ci-function ci-floorplan ci-top-abstract
 ci: ci-function ci-tile ci-top-abstract ci-floorplan
@@ -26,6 +27,7 @@ ci-function:
 		--out build/ci/bsc_top -j $(SIGNOFF_CORES)
 	signoff run signoff/bsc_tile.toml --only lock,design,bench,mutants,coverage \
 		--out build/ci/bsc_tile -j $(SIGNOFF_CORES)
+	@$(MAKE) --no-print-directory revb-function
 
 ci-top-abstract: tile-abstract
 	@$(MAKE) --no-print-directory ci-top TOP_BUILD=$(CI_TOP_BUILD) TOP_TILE_DIR=build/tile/abstract
