@@ -9,7 +9,9 @@ that they write, the arithmetic of every code and the behaviour under reset.
 It is complete enough to write a testbench and a reference model from.
 
 All figures below are for ``BEAMS_PER_PASS`` = 4, which is the signed-off
-configuration. The value 2 is described in its own section.
+configuration. The value 2 is described in its own section. Revision B adds
+one command, ABORT, and everything else on this page holds for both
+revisions.
 
 
 Ports of bsc_top
@@ -156,7 +158,11 @@ ignored.
      - TAPER_WRITE
      - axis [44] (0 row, 1 column), index [36:32], value [7:0]
      - writes one taper value
-   * - 0, 6 to 15
+   * - 6
+     - ABORT (revision B only)
+     -
+     - clears ``armed``, see Revision B
+   * - 0, 7 to 15 (and 6 in revision A)
      - none
      -
      - the word is taken and dropped
@@ -187,7 +193,8 @@ The host cannot read any state back. What it writes is held as follows.
      - an accepted strobe (the commit)
    * - ``armed``
      - 1 bit
-     - set by ARM, cleared by the commit, a core reset or a fabric reset
+     - set by ARM, cleared by the commit, an ABORT (revision B), a core reset
+       or a fabric reset
    * - ``busy``
      - 1 bit
      - set by the commit, cleared when the last code of the refresh is driven
@@ -234,7 +241,8 @@ Commands execute one at a time in the order in which they were transferred.
 A command that cannot execute yet waits at the head of the queue, and every
 later command waits behind it. A command waits while any of these holds:
 
-* ``armed`` is 1 (every command behind an ARM waits for the commit or a reset);
+* ``armed`` is 1 (every command behind an ARM waits for the commit or a
+  reset), unless it is an ABORT of revision B;
 * it is a TAPER_WRITE and ``busy`` is 1;
 * it is a CAL_WRITE to the half of the table that the running refresh reads
   (bin[1] equal to bin[1] of the active set) and ``busy`` is 1.
@@ -249,7 +257,8 @@ the set committed by a strobe is always exactly the frame that the ARM closed,
 and every table write sent ahead of that ARM is seen by the refresh. A table
 write sent behind it is not: it waits for the commit and then, if it targets
 what the refresh reads, for the end of the refresh. An armed block leaves that
-state only through the commit, a core reset or a fabric reset.
+state only through the commit, a core reset, a fabric reset or, in revision
+B, an ABORT.
 
 
 Refresh
@@ -443,6 +452,123 @@ word transferred at the first edge with ``pkt_ready`` high is executed. The
 core domain leaves reset at the second core edge after ``core_rst_n`` rises.
 A strobe in the first core cycles after that is ignored, since ``armed`` is
 0. No port accepts a word while the logic behind it is in reset.
+
+
+Revision B
+----------
+
+Revision B adds ABORT (opcode 6, no fields). It cancels the commit of the
+frame that the last ARM closed, without a reset. In revision A the host can
+only do that with a fabric reset, which also empties the FIFO.
+
+ABORT clears ``armed`` and nothing else. The frame's CAL_WRITE and
+TAPER_WRITE words executed before its ARM, so they stay in the tables and the
+next refresh reads them, and the shadow set keeps the frame's increments,
+temperature and bin. To replace a cancelled frame the host sends a whole new
+frame and ARM after the ABORT, and rewrites any table entry that it wants
+back.
+
+Execution
+~~~~~~~~~
+
+ABORT is the one command that does not wait on ``armed``, and it does not
+wait on ``busy`` either. At the head of the queue with ``armed`` = 1 it
+executes in one core cycle and clears ``armed`` at the edge that ends that
+cycle. With ``armed`` = 0 it is taken and dropped, as opcode 6 is in
+revision A.
+
+Commands still execute in the order in which they were transferred, so an
+ABORT cancels only when it is the first word transferred after the ARM. Behind
+any other word it waits as in revision A, because that word waits on
+``armed``. After the commit it finds ``armed`` = 0 and is dropped. For
+example:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - words sent after a commit
+     - outcome
+   * - ARM, ABORT
+     - the frame is cancelled, and strobes are ignored until the next ARM
+   * - ARM, ABORT, SET_BEAM, ARM
+     - the first frame is cancelled, and the next strobe commits the second,
+       which keeps every shadow value of the first that SET_BEAM does not
+       overwrite
+   * - ARM, ABORT, ABORT
+     - the frame is cancelled, and the second ABORT is dropped
+   * - ARM, SET_TEMP, ABORT
+     - the next strobe commits the frame, then SET_TEMP executes and the
+       ABORT is dropped
+   * - ABORT, ARM
+     - the ABORT is dropped, and the next strobe commits the frame
+
+Commit and strobe timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule for accepting a strobe is unchanged. A strobe accepted in the cycle
+in which the ABORT executes, or earlier, commits the frame and the refresh
+runs. An ABORT that reaches the head after such a commit finds ``armed`` = 0
+and is dropped. Either way ``armed`` is 0 afterwards, and the host sees on
+``code_valid``, 12 cycles after its strobe as before, whether a refresh
+started.
+
+Let b be the first core edge after the fabric edge that transferred the
+ABORT, and let it be the first word behind the ARM. The ABORT needs at least
+four core edges to cross the FIFO into the head of the queue, so it clears
+``armed`` at edge b + 4 at the earliest, and a strobe sampled at edge b + 3 or earlier is handled as if the
+ABORT had not been sent. A strobe sampled at edge m is ignored when m meets
+the three bounds of Strobe timing with the ABORT in place of the ARM:
+
+* m is at least b + 8;
+* m is at least n' + 266;
+* if a word that waits on ``busy`` lies between the previous commit's ARM and
+  the ABORT, m is at least n' + 266 + C + 2, where C counts the words from
+  the first such word through the ABORT.
+
+Between these bounds the strobe is either accepted or ignored. When a new
+frame and ARM follow the ABORT closely, a strobe accepted there commits
+either the cancelled frame or the new one. In the first case the ABORT is
+dropped and the new frame waits for the next strobe. The host that must know
+which frame ran sends no strobe between edge b + 4 and the bounds above.
+
+Refresh and busy
+~~~~~~~~~~~~~~~~
+
+During a refresh the ABORT executes as soon as it reaches the head behind
+the ARM of the next frame, so the frame is cancelled before ``busy`` clears
+and the first strobe after the refresh is ignored. An ARM that waits behind
+an armed frame executes in the cycle after that frame's commit, and an ABORT
+right behind it in the next cycle, within the refresh that the commit
+started, so no strobe can take its frame. Table writes that wait on ``busy``
+ahead of the ARM hold the ARM and the ABORT until the refresh ends, which the
+third bound above covers.
+
+Around a reset
+~~~~~~~~~~~~~~
+
+Every reset clears ``armed``, so an ABORT has nothing left to cancel after
+one.
+
+* A core reset alone clears every word in the FIFO and the decoder, so an
+  ABORT still queued when ``core_rst_n`` falls is lost with the frame ahead of
+  it, and no frame is armed after the reset.
+* A fabric reset alone empties the FIFO and discards the head of the queue.
+  An ABORT that executes before the fabric reset clears ``armed`` cancels as
+  usual, and one discarded by the reset changes nothing, because the reset
+  clears ``armed`` within ten core edges itself. A strobe accepted before
+  that clear commits the frame as described under Resets. The words that
+  the host sends again after a fabric reset include the ARM and the ABORT
+  right behind it, which cancel that frame again.
+* Both resets together act as a core reset.
+
+While a reset is asserted no word is transferred (``pkt_ready`` is low), and
+a word transferred in the window after a reset input falls is lost. After
+each reset ends, whether core alone, fabric alone or both, ``armed`` is 0. An
+ABORT transferred at the first edge with ``pkt_ready`` high is therefore
+dropped, and a strobe in the first core cycles after the reset is ignored.
+An ABORT sent right behind the first ARM after the reset cancels that frame
+as usual.
 
 
 Configuration with two beams a pass
