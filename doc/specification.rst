@@ -785,3 +785,94 @@ each, and the last code arrives 523 cycles after the strobe against a limit of
 12 cycles. The seed and ``col_inc``
 buses carry only the pass's two beams, which frees spine tracks, and the
 floorplan would be sized again from that synthesis.
+
+
+Revision B
+----------
+
+Revision B adds one command, ABORT (opcode 6), which clears ``armed`` so that
+the host can cancel the frame that the last ARM closed without a reset. The
+interface gives its full behaviour. The change is made later as a metal-only
+ECO of the routed top, so the released RTL, model and benches stay as they
+are, and revision B is kept as two patches in ``eco/revision_b``: one for the
+decoder, the refresh control and the top, and one for the model and the top
+bench. ``make revb-sources`` applies both to a copy under ``build/revb/src``,
+and ``make revb-function`` runs revision B's function checks on that copy.
+
+Function
+~~~~~~~~
+
+An ABORT at the head of the queue leaves it while ``armed`` is set, where
+every other command waits::
+
+    abort_pop = head_valid & is_abort & armed & fabric_rst_synced_n
+
+``abort_pop`` is ORed into ``fifo_pop`` and, in the refresh control, into the
+clear of ``armed``. ``execute``, ``waiting`` and the enables of the shadow
+set's clock gates keep their revision A logic, so ABORT writes nothing but
+``armed``. With ``armed`` = 0 the ABORT executes and is dropped, as any
+unknown word is. ``accept`` is unchanged, so a strobe accepted in the cycle in
+which the ABORT leaves still commits the frame. ``armed`` clears in that
+cycle either way. The logic added is one opcode compare, one AND, two ORs and
+one net from the decoder to the refresh control.
+
+Let b be the first core edge after the fabric edge that transfers the ABORT.
+The pointer crosses in three stages, so with the head free the ABORT is
+loaded at b + 3 and clears ``armed`` at b + 4, and a strobe sampled at b + 3
+still commits the frame. The interface gives b + 4 as the earliest clear and
+b + 8 as the latest, the same margin as for an ARM.
+
+Verification
+~~~~~~~~~~~~
+
+Revision B's bench is the released top bench with three tests added, and
+with opcode 6 taken out of the unknown words that the opcodes test sends.
+The model learns that an ABORT right behind an ARM cancels that frame unless
+a strobe takes it first. The tests are written from the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - test
+     - content
+   * - ``abort``
+     - ABORT with nothing armed, right behind an ARM between refreshes and
+       during one, behind an ARM that waits for an armed frame, behind other
+       words, a cancelled frame with table writes followed by a frame without
+       any, and frames cancelled and sent again at the minimum period
+   * - ``abort_strobe``
+     - a strobe 0 to 11 cycles after the ABORT's first core edge b, and a
+       strobe swept across an ARM and an ABORT sent together. After each,
+       a strobe must find nothing armed
+   * - ``abort_reset``
+     - ABORT as the first word after a core reset, a fabric reset and both,
+       right behind the first ARM after each, and in flight as each reset
+       falls
+
+A bench has at most twelve runs, so revision B's design file keeps the nine
+revision A tests at their first seeds and gives the three runs that repeat
+a test with another seed to the new tests. With the bench of the same commit,
+every test, old and new, also passed on revision B with seeds 1 to 12. A case in ``tests/cases`` runs the three
+new tests on the revision A RTL, where each must fail.
+
+The function run (``make revb-function``) of commit 67441f0 gave these
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass, 2.1 s of simulation
+   * - mutants
+     - 30 of 30 caught, 1 proved equivalent, 5 set aside by rule
+   * - control mutants
+     - 20 of 20 caught, 1 proved equivalent
+   * - coverage
+     - lines 340 of 340, branches 133 of 133
+
+In ``abort_strobe`` a strobe at b to b + 3 committed the frame and one from
+b + 4 on was ignored, which is the earliest bound that the interface gives.
