@@ -514,11 +514,12 @@ and is dropped. Either way ``armed`` is 0 afterwards, and the host sees on
 started.
 
 Let b be the first core edge after the fabric edge that transferred the
-ABORT, and let it be the first word behind the ARM. The ABORT needs at least
-four core edges to cross the FIFO into the head of the queue, so it clears
-``armed`` at edge b + 4 at the earliest, and a strobe sampled at edge b + 3 or earlier is handled as if the
-ABORT had not been sent. A strobe sampled at edge m is ignored when m meets
-the three bounds of Strobe timing with the ABORT in place of the ARM:
+ABORT, and let it be the first word behind the ARM. The ABORT reaches the
+head of the queue at edge b + 3 at the earliest and executes in the cycle
+after, so it clears ``armed`` at edge b + 4 at the earliest. A strobe sampled
+at edge b + 3 or earlier is therefore handled as if the ABORT had not been
+sent. A strobe sampled at edge m is ignored when m meets the three bounds of
+Strobe timing with the ABORT in place of the ARM:
 
 * m is at least b + 8;
 * m is at least n' + 266;

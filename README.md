@@ -166,7 +166,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit. The test command, which
     make ci
 
 It runs the function checks of both levels (design, bench, mutants and
-coverage), synthesis through placement of the tile and of the top with the
+coverage) and those of revision B's top on its patched copy, synthesis through placement of the tile and of the top with the
 early sign-off check of each, and the floorplan target check of both placed
 levels. The top is placed there in `build/ci/top` against an abstract and
 Liberty written from the placed tile (`make tile-abstract`), whose timing is
@@ -175,7 +175,8 @@ not route the tile. Other targets: `make tile-final` (tile to GDS and its
 views for the top), `make tile-signoff` (whole sign-off of the tile),
 `make top-gds` (top to GDS, through two ECO rounds on the routed database),
 `make views` (the hand-off views of both levels, listed in the integration
-notes), `make top-signoff`, `make own-checks` (the project's own scripts)
+notes), `make revb-function` (revision B's RTL and bench, patched in
+`build/revb/src`, under the same function checks), `make top-signoff`, `make own-checks` (the project's own scripts)
 and `make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. On a clean clone `make signoff` takes about an hour and a
