@@ -36,7 +36,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-synth-beams2 top-floorplan top-place top-early ci-top clean-top \
-	top-stitch top-cts top-antenna top-grt top-route top-eco top-fill top-gds top-image top-signoff
+	top-stitch top-cts top-spares top-antenna top-grt top-route top-eco top-fill top-gds top-image top-signoff
 top-synth: $(TOP_BUILD)/synth.v
 top-synth-beams2: $(TOP_BUILD)/reports/1_synth_beams2.txt
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -45,7 +45,8 @@ top-early: $(TOP_BUILD)/reports/signoff_early.txt
 ci-top: top-place top-early
 top-stitch: $(TOP_BUILD)/4_1_stitch.odb
 top-cts: $(TOP_BUILD)/4_2_cts.odb
-top-antenna: $(TOP_BUILD)/4_3_antenna.odb
+top-spares: $(TOP_BUILD)/4_3_spares.odb
+top-antenna: $(TOP_BUILD)/4_4_antenna.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
@@ -70,17 +71,18 @@ $(TOP_BUILD)/stamps/early.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
 TOP_BACK := flow/top/load.tcl flow/common/reports.tcl flow/common/corners.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/stitch.sha: $(TOP_BUILD)/3_place.odb flow/top/stitch.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/antenna.sha: $(TOP_BUILD)/4_2_cts.odb flow/top/antenna.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_3_antenna.odb flow/top/global_route.tcl flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/spares.sha: $(TOP_BUILD)/4_2_cts.odb flow/top/spares.tcl flow/top/spare_report.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/antenna.sha: $(TOP_BUILD)/4_3_spares.odb flow/top/antenna.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_4_antenna.odb flow/top/global_route.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco2.sha: $(TOP_BUILD)/5_3_eco.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/final.tcl flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/final.tcl flow/top/spare_report.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/6_final.def flow/top/gds_check.py
 $(TOP_BUILD)/stamps/image.sha: $(TOP_BUILD)/6_final.def flow/common/layout_image.py
 $(TOP_BUILD)/stamps/signoff.sha: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds signoff/bsc_top.toml signoff/bsc_top.limits.toml \
 	design.json $(TOP_SDC) $(TOP_RTL)
-$(TOP_BUILD)/stamps/stitch.sha $(TOP_BUILD)/stamps/cts.sha $(TOP_BUILD)/stamps/antenna.sha $(TOP_BUILD)/stamps/grt.sha \
+$(TOP_BUILD)/stamps/stitch.sha $(TOP_BUILD)/stamps/cts.sha $(TOP_BUILD)/stamps/spares.sha $(TOP_BUILD)/stamps/antenna.sha $(TOP_BUILD)/stamps/grt.sha \
 	$(TOP_BUILD)/stamps/route.sha $(TOP_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/eco2.sha $(TOP_BUILD)/stamps/fill.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
 $(TOP_BUILD)/stamps/signoff.sha: STAMP_FILES = $(TOP_TILE_VIEWS) build/tile/6_final.gds
 $(TOP_BUILD)/stamps/gds.sha: STAMP_FILES = build/tile/6_final.gds build/tile/views/bsc_tile.lef
@@ -140,8 +142,12 @@ $(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/stamps/cts.sha
 	$(call top_stage,cts,4_2_cts)
 	@grep -h '^cts:' $(TOP_BUILD)/logs/4_2_cts.log
 
-$(TOP_BUILD)/4_3_antenna.odb: $(TOP_BUILD)/stamps/antenna.sha
-	$(call top_stage,antenna,4_3_antenna)
+$(TOP_BUILD)/4_3_spares.odb: $(TOP_BUILD)/stamps/spares.sha
+	$(call top_stage,spares,4_3_spares)
+	@grep -h '^spares:' $(TOP_BUILD)/logs/4_3_spares.log
+
+$(TOP_BUILD)/4_4_antenna.odb: $(TOP_BUILD)/stamps/antenna.sha
+	$(call top_stage,antenna,4_4_antenna)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt.sha
 	$(call top_stage,global_route,5_1_grt)

@@ -3,7 +3,7 @@
 source flow/top/load.tcl
 source flow/common/reports.tcl
 
-read_db $build/4_2_cts.odb
+read_db $build/4_3_spares.odb
 read_top_corners
 set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc
@@ -65,5 +65,5 @@ puts "top: $diodes antenna diodes before global route"
 
 # Reports
 estimate_parasitics -placement
-report_stage $build/reports 4_3_antenna
-write_db $build/4_3_antenna.odb
+report_stage $build/reports 4_4_antenna
+write_db $build/4_4_antenna.odb

@@ -2,6 +2,7 @@
 
 source flow/top/load.tcl
 source flow/common/reports.tcl
+source flow/top/spare_report.tcl
 
 read_db $build/5_4_eco.odb
 read_top_corners
@@ -37,6 +38,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "top: $diodes antenna diodes, $tile_diodes of them on nets into tile pins"
+
+# Spares on the routed database
+spare_report
 
 # Outputs
 write_db $build/6_final.odb

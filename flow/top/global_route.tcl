@@ -3,7 +3,7 @@
 source flow/top/load.tcl
 source flow/common/reports.tcl
 
-read_db $build/4_3_antenna.odb
+read_db $build/4_4_antenna.odb
 read_top_corners
 set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc

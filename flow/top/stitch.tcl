@@ -13,6 +13,146 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare clusters
+# About 2% of the top's cells are spares for a later metal-only change, in
+# clusters of 16 around a spare flip-flop. The count is 2.5% of the placed
+# cells, because the tree and repair add about a quarter to them. One cluster stands in the
+# decoder's box and one beside the refresh control, and the rest go to the
+# south strip, the SRAM channels, the spine and the aligner column in
+# proportion to their cells, each region's share at equal counts of its
+# cells along the region's length. The flip-flops go in here, so that they
+# join the core chains and the clock tree. The spares stage puts the gates
+# around them after the tree, whose stage removes every unloaded buffer.
+set spare_cluster_size 16
+set spare_share 0.025
+set sram_boxes {}
+foreach inst [instances_of $sram] {
+    lappend sram_boxes [$inst getBBox]
+}
+set tile_boxes {}
+foreach inst [instances_of bsc_tile] {
+    lappend tile_boxes [$inst getBBox]
+}
+set sram_south [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]]
+set sram_east [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box xMax}]]
+set tile_east [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box xMax}]]
+
+proc spare_region {x y} {
+    global sram_south sram_east tile_east
+    if {$x >= $tile_east} {
+        return aligner
+    } elseif {$x >= $sram_east} {
+        return spine
+    } elseif {$y < $sram_south} {
+        return south
+    }
+    return channel
+}
+
+set region_cells {south {} channel {} spine {} aligner {}}
+set logic_count 0
+set decoder_xy {0 0 0}
+set refresh_xy {0 0 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_tie* [$master getName]] || [string match sg13g2_antenna* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend region_cells [spare_region $x $y] [list $x $y]
+    incr logic_count
+    foreach {unit var} {u_pkt_decoder/ decoder_xy u_refresh_ctrl/ refresh_xy} {
+        if {[string first $unit [$inst getName]] == 0} {
+            lassign [set $var] sum_x sum_y count
+            set $var [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+        }
+    }
+}
+set cluster_count [expr {round($spare_share * $logic_count / $spare_cluster_size)}]
+set spread_count [expr {$cluster_count - 2}]
+
+# Largest remainder over the regions
+set shares {}
+set given 0
+dict for {region cells} $region_cells {
+    set exact [expr {double($spread_count) * [llength $cells] / $logic_count}]
+    dict set shares $region [expr {int($exact)}]
+    lappend remainders [list $region [expr {$exact - int($exact)}]]
+    incr given [expr {int($exact)}]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+    if {$given >= $spread_count} break
+    dict incr shares [lindex $entry 0]
+    incr given
+}
+
+set spare_sites {}
+foreach {unit var} {decoder decoder_xy refresh refresh_xy} {
+    lassign [set $var] sum_x sum_y count
+    if {$count == 0} {
+        error "spares: no cells of the $unit"
+    }
+    lappend spare_sites [list $unit 0 [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+dict for {region cells} $region_cells {
+    set count [dict get $shares $region]
+    if {$count == 0} continue
+    set axis [expr {$region in {spine aligner} ? 1 : 0}]
+    set sorted [lsort -integer -index $axis $cells]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * [llength $sorted] / $count}]
+        set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
+        set part [lrange $sorted $first $last]
+        set x [expr {[tcl::mathop::+ {*}[lmap cell $part {lindex $cell 0}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap cell $part {lindex $cell 1}]] / [llength $part]}]
+        lappend spare_sites [list $region $index $x $y]
+    }
+}
+
+# Spare flip-flops
+# D is tied low and the reset high. SCE takes the scan enable of the
+# nearest scan flip-flop.
+set enable_nets {}
+foreach inst [$block getInsts] {
+    set sce [$inst findITerm SCE]
+    if {$sce ne "NULL" && [$sce getNet] ne "NULL"} {
+        lassign [$inst getLocation] x y
+        lappend enable_nets [list $x $y [$sce getNet]]
+    }
+}
+set clock_port_net [[$block findBTerm core_clk] getNet]
+proc spare_cell {master_name name x y} {
+    global db block
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+foreach site $spare_sites {
+    lassign $site region index x y
+    set prefix "spare_${region}_$index"
+    set flop [spare_cell sg13g2_sdfrbpq_1 ${prefix}_dff $x $y]
+    set low [spare_cell sg13g2_tielo ${prefix}_dff_tielo [expr {$x - 2000}] $y]
+    set high [spare_cell sg13g2_tiehi ${prefix}_dff_tiehi [expr {$x - 4000}] $y]
+    set low_net [odb::dbNet_create $block ${prefix}_dff_low]
+    set high_net [odb::dbNet_create $block ${prefix}_dff_high]
+    [$low findITerm L_LO] connect $low_net
+    [$high findITerm L_HI] connect $high_net
+    [$flop findITerm D] connect $low_net
+    [$flop findITerm RESET_B] connect $high_net
+    [$flop findITerm CLK] connect $clock_port_net
+    set best ""
+    set best_distance 1e18
+    foreach entry $enable_nets {
+        set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [lindex $entry 2]
+        }
+    }
+    [$flop findITerm SCE] connect $best
+    puts [format "spares: cluster %s at %.1f %.1f" $prefix [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts "spares: [llength $spare_sites] clusters for $logic_count cells, [join [lmap {region count} $shares {format {%s %d} $region $count}] {, }], decoder 1, refresh 1"
+
 # Clock of every flip-flop
 # The trace passes clock gates, buffers and inverters and stops at anything
 # else, so that a new clock source shows here rather than in a shift test.
