@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 REVB_BUILD := build/revb
-REVB_PATCHES := eco/revision_b/rtl.patch
+REVB_RTL_PATCHES := eco/revision_b/rtl.patch
 REVB_TOOLS := $(shell yosys -V 2>/dev/null) $(shell $(PYTHON_EXE) -c 'import numpy; print("numpy", numpy.__version__)' 2>/dev/null)
 REVB_STAMP := sh flow/common/stamp.sh
 
@@ -33,7 +33,7 @@ $(REVB_BUILD)/stamps/%.sha: FORCE
 	@STAMP_EXTRA="$(REVB_TOOLS) $(STAMP_VARS)" $(REVB_STAMP) $@ $(filter-out FORCE,$^)
 
 $(REVB_BUILD)/stamps/synth.sha: flow/top/config.mk flow/top/synth_canonicalize.tcl $(wildcard rtl/*.sv) \
-	$(REVB_PATCHES) constraints/bsc_top_func.sdc
+	$(REVB_RTL_PATCHES) constraints/bsc_top_func.sdc
 $(REVB_BUILD)/stamps/logic_patch.sha: $(REVB_BUILD)/synth.v $(REVB_LAYOUT) $(REVB_LIBERTY) $(REVB_MACRO_LIBS) \
 	flow/eco/logic_patch.py
 
@@ -43,7 +43,7 @@ $(REVB_BUILD)/synth.v: $(REVB_BUILD)/stamps/synth.sha
 	@rm -rf $(REVB_SYNTH_SRC)
 	@mkdir -p $(REVB_SYNTH_SRC) $(REVB_BUILD)/logs
 	@cp -r rtl $(REVB_SYNTH_SRC)/rtl
-	@for patch in $(REVB_PATCHES); do \
+	@for patch in $(REVB_RTL_PATCHES); do \
 		patch -s -p1 -d $(REVB_SYNTH_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@$(REVB_ORFS) clean_synth > $(REVB_BUILD)/logs/1_synth.log 2>&1
