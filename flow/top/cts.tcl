@@ -197,6 +197,45 @@ lappend tree_roots [[[$block findBTerm fabric_clk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_roots] -sink_clustering_enable -sink_clustering_size 8 \
     -distance_between_buffers 100 -buf_list sg13g2_buf_8 -dont_use_dummy_load -repair_clock_nets
 report_cts
+
+# Fanout of the tree's own buffers
+# Where the H-tree leaves out the buffers of its middle levels, one buffer
+# drives up to 16 others, over the kit's limit of 8 (the south-east group
+# with 185 sinks). Each such buffer gets clones beside it on the same input,
+# and its loads are shared out by position along their longer side, so
+# that every load keeps the same number of stages.
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set parts [expr {int(ceil([llength $loads] / 8.0))}]
+    if {$parts < 2} continue
+    set xs [lmap iterm $loads {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [iterm_xy $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [iterm_xy $iterm] $axis]}]] {lindex $entry 0}]
+    set input [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    for {set part 1} {$part < $parts} {incr part} {
+        set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$part"]
+        set net [odb::dbNet_create $block "[$output getName]_split_$part"]
+        $net setSigType CLOCK
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        [$clone findITerm A] connect $input
+        [$clone findITerm X] connect $net
+        set first [expr {$part * [llength $sorted] / $parts}]
+        set last [expr {($part + 1) * [llength $sorted] / $parts - 1}]
+        foreach iterm [lrange $sorted $first $last] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr clones
+    }
+}
+puts "cts: $clones tree buffers cloned for fanout"
 detailed_placement -max_displacement {2000 400}
 
 set ::clock_tree_built 1

@@ -96,6 +96,71 @@ dict for {name entry} $drivers {
 }
 puts "top: eco round $round, [dict size $drivers] nets over a design rule, $sized drivers sized up, $buffered buffered"
 
+# Fanout with the diodes
+# The route stage's antenna repair puts diodes on nets that repair had left
+# at the kit's fanout limit of 8, and each diode counts as a load (aligner
+# valid reached 14). repair_design splits such a net without its diodes.
+# Here the loads are cut by position along their longer side into as few
+# groups as leave every driver at 8, diodes with the gates beside them, and
+# every group but the one nearest the driver moves behind a new buffer at
+# its centre.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {[llength $loads] + [llength [$net getBTerms]] <= 8 || $driver eq ""} continue
+    set points [lmap iterm $loads {lrange [$iterm getAvgXY] 1 2}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted {}
+    foreach iterm $loads point $points {
+        lappend sorted [list $iterm [lindex $point $axis] {*}$point]
+    }
+    set sorted [lsort -real -index 1 $sorted]
+    set parts 2
+    while {int(ceil([llength $sorted] / double($parts))) + $parts - 1 > 8} {
+        incr parts
+    }
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    set groups {}
+    set nearest 0
+    set nearest_distance 1e18
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $sorted [expr {$part * [llength $sorted] / $parts}] [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 3}]] / double([llength $group])}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $part
+        }
+        lappend groups [list $group $x $y]
+    }
+    for {set part 0} {$part < $parts} {incr part} {
+        if {$part == $nearest} continue
+        lassign [lindex $groups $part] group x y
+        set pins [get_pins [lmap entry $group {string cat [[[lindex $entry 0] getInst] getName] / [[[lindex $entry 0] getMTerm] getName]}]]
+        if {[llength $pins] != [llength $group]} {
+            error "eco: [llength $pins] of [llength $group] load pins of [$net getName] found by name"
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_fanout_${round}_$split -net_name eco_fanout_net_${round}_$split
+        incr split
+    }
+}
+puts "top: eco round $round, $split buffers for fanout with diodes"
+
 if {$round == 1} {
     unset_case_analysis [get_ports scan_en]
     repair_design
