@@ -67,3 +67,55 @@ REVB_CHECK_WORK ?= $(REVB_BUILD)/logic_check
 revb-logic-check: $(REVB_BUILD)/synth.v
 	@echo "revb: check of $(REVB_CHECK_PATCH)"
 	@$(REVB_LOGIC) --work $(REVB_CHECK_WORK) --check $(REVB_CHECK_PATCH)
+
+# Metal-only ECO on revision A's routed top
+# The patch's gates go onto the nearest free spares of their types, the
+# touched nets are routed with every other net held, and the result gets
+# revision A's extraction, GDS stream and views. Every stage reads revision
+# A's final database, never makes it.
+REVB_OPENROAD := openroad -threads 8 -no_init -no_splash -exit
+REVB_ENV := TOP_BUILD_DIR=$(REVB_BUILD) TILE_VIEWS_DIR=build/tile/views
+REVB_BACK := flow/top/load.tcl flow/common/reports.tcl flow/common/corners.tcl constraints/bsc_top_func.sdc \
+	constraints/bsc_top_shift.sdc
+.PHONY: revb-connect revb-route revb-final revb-gds revb-signoff
+revb-connect: $(REVB_BUILD)/5_1_eco_connect.odb
+revb-route: $(REVB_BUILD)/5_2_eco_route.odb
+revb-final: $(REVB_BUILD)/6_final.odb
+revb-gds: $(REVB_BUILD)/6_final.gds
+revb-signoff: $(REVB_BUILD)/reports/signoff.txt
+
+$(REVB_BUILD)/stamps/connect.sha: $(REVB_BUILD)/logic_patch.json build/top/6_final.odb flow/top/eco_spares.tcl flow/top/load.tcl
+$(REVB_BUILD)/stamps/connect.sha: STAMP_VARS = threads=8
+$(REVB_BUILD)/stamps/final.sha: $(REVB_BUILD)/5_2_eco_route.odb flow/top/eco_final.tcl flow/top/spare_report.tcl \
+	flow/common/layer_rc.tcl $(REVB_BACK)
+$(REVB_BUILD)/stamps/gds.sha: $(REVB_BUILD)/6_final.def flow/top/gds_check.py
+$(REVB_BUILD)/stamps/signoff.sha: $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.gds signoff/bsc_top_revb.toml \
+	signoff/bsc_top.limits.toml eco/revision_b/design.json $(REVB_BUILD)/src/patched $(REVB_BUILD)/synth.v
+
+define revb_stage
+	@mkdir -p $(REVB_BUILD)/logs
+	@echo "revb: $(1)"
+	@QT_QPA_PLATFORM=offscreen $(REVB_ENV) $(2) $(REVB_OPENROAD) flow/top/$(1).tcl > $(REVB_BUILD)/logs/$(3).log 2>&1 || \
+		{ tail -n 40 $(REVB_BUILD)/logs/$(3).log; rm -f $@; exit 1; }
+	@grep -h '^eco\|^revb:\|^spares:' $(REVB_BUILD)/logs/$(3).log || true
+endef
+
+$(REVB_BUILD)/5_1_eco_connect.odb: $(REVB_BUILD)/stamps/connect.sha
+	$(call revb_stage,eco_spares,ECO_START=build/top/6_final.odb ECO_PATCH=$(REVB_BUILD)/logic_patch.json ECO_OUT=$(REVB_BUILD),5_1_eco_connect)
+	@mv $(REVB_BUILD)/eco_connect.odb $@
+
+$(REVB_BUILD)/6_final.odb: $(REVB_BUILD)/stamps/final.sha
+	$(call revb_stage,eco_final,,6_final)
+
+$(REVB_BUILD)/6_final.def $(REVB_BUILD)/6_final.v: $(REVB_BUILD)/6_final.odb
+	@test -f $@
+
+$(REVB_BUILD)/6_final.gds: $(REVB_BUILD)/stamps/gds.sha
+	$(call top_stream_gds,$(REVB_BUILD))
+
+$(REVB_BUILD)/reports/signoff.txt: $(REVB_BUILD)/stamps/signoff.sha
+	@echo "revb: signoff"
+	@mkdir -p $(REVB_BUILD)/logs $(REVB_BUILD)/reports
+	@signoff run signoff/bsc_top_revb.toml --out $(REVB_BUILD)/signoff -j 8 \
+		> $(REVB_BUILD)/logs/signoff.log 2>&1 || { cat $(REVB_BUILD)/logs/signoff.log; rm -f $@; exit 1; }
+	@tail -n 1 $(REVB_BUILD)/logs/signoff.log | tee $@

@@ -181,22 +181,27 @@ TOP_MERGED_GDS := $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_
 	$(abspath build/tile/6_final.gds)
 # The kit's SRAM stream names these bit-cell kit cells without drawing them.
 TOP_SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
-	@echo "top: GDS"
-	@mkdir -p $(TOP_BUILD)/objects $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+# Stream a routed top's DEF in folder $(1)
+define top_stream_gds
+	@echo "top: GDS of $(1)"
+	@mkdir -p $(1)/objects $(1)/logs $(1)/reports
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
-		--output $(TOP_BUILD)/objects/klayout.lyt \
+		--output $(1)/objects/klayout.lyt \
 		--lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 		$(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath build/tile/views/bsc_tile.lef) \
-		--reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map
-	@GDS_ALLOW_EMPTY='$(TOP_SRAM_EMPTY)' klayout -zz -rd design_name=bsc_top -rd in_def=$(realpath $(TOP_BUILD))/6_final.def \
-		-rd in_files="$(TOP_MERGED_GDS)" -rd seal_file= -rd out_file=$@ \
-		-rd tech_file=$(TOP_BUILD)/objects/klayout.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
-		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || \
-		{ tail -n 40 $(TOP_BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
-	@python3 flow/top/gds_check.py $@ $(TOP_BUILD)/6_final.def > $(TOP_BUILD)/reports/6_gds.txt 2>&1 || \
-		{ cat $(TOP_BUILD)/reports/6_gds.txt; rm -f $@; exit 1; }
-	@cat $(TOP_BUILD)/reports/6_gds.txt
+		--reference-dir $(1) --map-files $(TOP_PLATFORM)/sg13g2.map
+	@GDS_ALLOW_EMPTY='$(TOP_SRAM_EMPTY)' klayout -zz -rd design_name=bsc_top -rd in_def=$(realpath $(1))/6_final.def \
+		-rd in_files="$(TOP_MERGED_GDS)" -rd seal_file= -rd out_file=$(1)/6_final.gds \
+		-rd tech_file=$(1)/objects/klayout.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 || \
+		{ tail -n 40 $(1)/logs/6_gds.log; rm -f $(1)/6_final.gds; exit 1; }
+	@python3 flow/top/gds_check.py $(1)/6_final.gds $(1)/6_final.def > $(1)/reports/6_gds.txt 2>&1 || \
+		{ cat $(1)/reports/6_gds.txt; rm -f $(1)/6_final.gds; exit 1; }
+	@cat $(1)/reports/6_gds.txt
+endef
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
+	$(call top_stream_gds,$(TOP_BUILD))
 
 # Picture of the routed top
 runs/top_route.png: $(TOP_BUILD)/stamps/image.sha

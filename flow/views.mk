@@ -15,14 +15,18 @@ VIEWS_TOP_DIR := $(VIEWS_BUILD)/bsc_top
 VIEWS_TILE := $(addprefix $(VIEWS_TILE_DIR)/,bsc_tile.gds bsc_tile.lef bsc_tile.v \
 	$(foreach corner,$(VIEWS_CORNERS),bsc_tile_$(corner).lib bsc_tile_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),bsc_tile_$(mode).sdc))
-VIEWS_TOP := $(addprefix $(VIEWS_TOP_DIR)/,bsc_top.gds bsc_top.lef bsc_top.v \
+VIEWS_REVB_DIR := $(VIEWS_BUILD)/bsc_top_revb
+VIEWS_TOP_FILES := bsc_top.gds bsc_top.lef bsc_top.v \
 	$(foreach corner,$(VIEWS_CORNERS),bsc_top_$(corner).lib bsc_top_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),bsc_top_$(mode).sdc))
+	$(foreach mode,$(VIEWS_MODES),bsc_top_$(mode).sdc)
+VIEWS_TOP := $(addprefix $(VIEWS_TOP_DIR)/,$(VIEWS_TOP_FILES))
+VIEWS_REVB := $(addprefix $(VIEWS_REVB_DIR)/,$(VIEWS_TOP_FILES))
 
-.PHONY: views views-tile views-top
+.PHONY: views views-tile views-top views-revb
 views: views-tile views-top
 views-tile: $(VIEWS_TILE)
 views-top: $(VIEWS_TOP)
+views-revb: $(VIEWS_REVB)
 
 # Stamps
 # The final databases and the tile's views are read, never made, here: as
@@ -44,6 +48,10 @@ $(VIEWS_BUILD)/stamps/top.sha: flow/top/views.tcl flow/top/load.tcl flow/common/
 	flow/common/timing_model.tcl flow/common/clock_sinks.tcl flow/common/check_views.py \
 	constraints/bsc_top_func.sdc constraints/bsc_top_shift.sdc
 $(VIEWS_BUILD)/stamps/top.sha: VIEWS_INPUTS = $(VIEWS_TOP_INPUTS) /opt/signoff/sdc.tcl
+$(VIEWS_BUILD)/stamps/revb.sha: flow/top/views.tcl flow/top/load.tcl flow/common/corners.tcl flow/common/lef_antenna.tcl \
+	flow/common/timing_model.tcl flow/common/clock_sinks.tcl flow/common/check_views.py \
+	constraints/bsc_top_func.sdc constraints/bsc_top_shift.sdc
+$(VIEWS_BUILD)/stamps/revb.sha: VIEWS_INPUTS = $(subst build/top/,build/revb/,$(VIEWS_TOP_INPUTS)) /opt/signoff/sdc.tcl
 
 # Tile
 # The abstract and the timing views are the ones that the top was built
@@ -68,35 +76,45 @@ $(VIEWS_TILE) &: $(VIEWS_BUILD)/stamps/tile.sha
 
 # Top
 # The functional session measures the clock pins' transition, which the
-# timing sessions after it read, so the order matters.
-$(VIEWS_TOP) &: $(VIEWS_BUILD)/stamps/top.sha
-	@echo "views: bsc_top"
-	@mkdir -p $(VIEWS_TOP_DIR) $(VIEWS_BUILD)/logs
-	@rm -f $(VIEWS_TOP_DIR)/clock_edges.dict
+# timing sessions after it read, so the order matters. $(1) is the routed
+# top's build folder and $(2) the views' folder.
+define views_top
+	@echo "views: bsc_top from $(1)"
+	@mkdir -p $(2) $(VIEWS_BUILD)/logs/$(notdir $(2))
+	@rm -f $(2)/clock_edges.dict
 	@for view in lef $(VIEWS_MODES) $(VIEWS_CORNERS); do \
-		TOP_VIEW=$$view $(VIEWS_OPENROAD) flow/top/views.tcl > $(VIEWS_BUILD)/logs/top_$$view.log 2>&1 || \
-			{ tail -n 40 $(VIEWS_BUILD)/logs/top_$$view.log; rm -f $(VIEWS_TOP); exit 1; }; \
+		TOP_BUILD_DIR=$(1) VIEWS_DIR=$(2) TOP_VIEW=$$view $(VIEWS_OPENROAD) flow/top/views.tcl \
+			> $(VIEWS_BUILD)/logs/$(notdir $(2))/top_$$view.log 2>&1 || \
+			{ tail -n 40 $(VIEWS_BUILD)/logs/$(notdir $(2))/top_$$view.log; rm -f $(2)/bsc_top*; exit 1; }; \
 	done
-	@cp build/top/6_final.gds $(VIEWS_TOP_DIR)/bsc_top.gds
-	@cp build/top/6_final.v $(VIEWS_TOP_DIR)/bsc_top.v
-	@for corner in $(VIEWS_CORNERS); do cp build/top/6_final_$$corner.spef $(VIEWS_TOP_DIR)/bsc_top_$$corner.spef; done
-	@ls $(VIEWS_TOP) > /dev/null
+	@cp $(1)/6_final.gds $(2)/bsc_top.gds
+	@cp $(1)/6_final.v $(2)/bsc_top.v
+	@for corner in $(VIEWS_CORNERS); do cp $(1)/6_final_$$corner.spef $(2)/bsc_top_$$corner.spef; done
+	@ls $(addprefix $(2)/,$(VIEWS_TOP_FILES)) > /dev/null
 	@for view in lef $(VIEWS_MODES) $(VIEWS_CORNERS); do \
-		grep -h '^views:' $(VIEWS_BUILD)/logs/top_$$view.log; \
-	done | tee $(VIEWS_TOP_DIR)/views.txt
-	@mkdir -p $(VIEWS_BUILD)/checks
+		grep -h '^views:' $(VIEWS_BUILD)/logs/$(notdir $(2))/top_$$view.log; \
+	done | tee $(2)/views.txt
+	@mkdir -p $(VIEWS_BUILD)/checks/$(notdir $(2))
 	@for corner in $(VIEWS_CORNERS); do \
-		VIEW_LEVEL=bsc_top VIEW_CORNER=$$corner VIEW_EDGES=$(VIEWS_TOP_DIR)/clock_edges.dict \
-			VIEW_SINKS=$(VIEWS_BUILD)/checks/bsc_top_$$corner.sinks \
-			$(VIEWS_OPENROAD) flow/common/clock_sinks.tcl > $(VIEWS_BUILD)/logs/top_sinks_$$corner.log 2>&1 || \
-			{ tail -n 20 $(VIEWS_BUILD)/logs/top_sinks_$$corner.log; rm -f $(VIEWS_TOP); exit 1; }; \
-		python3 flow/common/check_views.py $(VIEWS_TOP_DIR)/bsc_top_$$corner.lib \
-			--sinks $(VIEWS_BUILD)/checks/bsc_top_$$corner.sinks \
+		TOP_BUILD_DIR=$(1) VIEW_LEVEL=bsc_top VIEW_CORNER=$$corner VIEW_EDGES=$(2)/clock_edges.dict \
+			VIEW_SINKS=$(VIEWS_BUILD)/checks/$(notdir $(2))/bsc_top_$$corner.sinks \
+			$(VIEWS_OPENROAD) flow/common/clock_sinks.tcl > $(VIEWS_BUILD)/logs/$(notdir $(2))/top_sinks_$$corner.log 2>&1 || \
+			{ tail -n 20 $(VIEWS_BUILD)/logs/$(notdir $(2))/top_sinks_$$corner.log; rm -f $(2)/bsc_top*; exit 1; }; \
+		python3 flow/common/check_views.py $(2)/bsc_top_$$corner.lib \
+			--sinks $(VIEWS_BUILD)/checks/$(notdir $(2))/bsc_top_$$corner.sinks \
 			--sdc constraints/bsc_top_func.sdc --sdc constraints/bsc_top_shift.sdc \
-			> $(VIEWS_BUILD)/checks/check_$$corner.txt; status=$$?; \
-		tail -n 1 $(VIEWS_BUILD)/checks/check_$$corner.txt; \
-		[ $$status -eq 0 ] || { cat $(VIEWS_BUILD)/checks/check_$$corner.txt; rm -f $(VIEWS_TOP); exit 1; }; \
+			> $(VIEWS_BUILD)/checks/$(notdir $(2))/check_$$corner.txt; status=$$?; \
+		tail -n 1 $(VIEWS_BUILD)/checks/$(notdir $(2))/check_$$corner.txt; \
+		[ $$status -eq 0 ] || { cat $(VIEWS_BUILD)/checks/$(notdir $(2))/check_$$corner.txt; rm -f $(2)/bsc_top*; exit 1; }; \
 	done
+endef
+
+$(VIEWS_TOP) &: $(VIEWS_BUILD)/stamps/top.sha
+	$(call views_top,build/top,$(VIEWS_TOP_DIR))
+
+# Revision B, from its ECO database
+$(VIEWS_REVB) &: $(VIEWS_BUILD)/stamps/revb.sha
+	$(call views_top,build/revb,$(VIEWS_REVB_DIR))
 
 .PHONY: FORCE
 FORCE:

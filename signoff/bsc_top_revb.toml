@@ -65,3 +65,22 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "the reset inputs are asynchronous to both clocks and reach only their reset synchronizers"
+
+# Metal-only change
+# Revision B is wired from revision A's spares on revision A's routed
+# database: no cell moves, changes size or is added, and only the touched
+# nets are routed again, below Metal5.
+[frozen]
+start = "build/top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision B is a metal-only change of revision A's routed top, made from its spare cells"
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/bsc_top_revb/bsc_top.lef"
+built = "build/views/bsc_top_revb/bsc_top.lef"
+
+[[rebuilt]]
+committed = "views/bsc_top_revb/bsc_top_*.lib"
+built = "build/views/bsc_top_revb/bsc_top_*.lib"
