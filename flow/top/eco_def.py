@@ -198,7 +198,10 @@ def elements(words):
 # Geometry of regular wiring
 
 def wire_shapes(net_tokens, widths, vias, rules, via_layers):
-    """Rectangles (layer, box) and vias (name, x, y, layer) of a net's regular wiring."""
+    """Rectangles (layer, box, ruled) and vias (name, x, y, layer, ruled) of a net's regular wiring.
+
+    A shape is ruled where the net's non-default rule applies, which is
+    everywhere but its tapered pieces at the pins."""
     name, _, properties, wiring = split_net(net_tokens)
     rule = None
     for words in properties:
@@ -225,17 +228,17 @@ def wire_shapes(net_tokens, widths, vias, rules, via_layers):
                         width = widths[layer]
                         if rule and not taper and layer in rule:
                             width = rule[layer]
-                        rects.append((layer, segment(previous, point, width, name)))
+                        rects.append((layer, segment(previous, point, width, name), bool(rule) and not taper))
                     previous = point
                 elif kind == 'via':
                     if previous is None:
                         raise DefError(f'net {name}: via {item[1]} without a point')
-                    placed_vias.append((item[1], previous[0], previous[1], layer))
+                    placed_vias.append((item[1], previous[0], previous[1], layer, bool(rule) and not taper))
                     lower, upper = via_layers[item[1]]
                     layer = upper if layer == lower else lower
                 elif kind == 'rect':
                     x, y = previous[0], previous[1]
-                    rects.append((layer, (x + item[1], y + item[2], x + item[3], y + item[4])))
+                    rects.append((layer, (x + item[1], y + item[2], x + item[3], y + item[4]), bool(rule) and not taper))
     return rects, placed_vias
 
 
@@ -273,6 +276,108 @@ def nondefault_rules(design):
     return rules
 
 
+def rule_name(properties):
+    return next((words[1] for words in properties if words[0] == 'NONDEFAULTRULE'), None)
+
+
+def lef_spacings(tech_lef):
+    """Each routing layer's least spacing, from its SPACING or the first row of its table."""
+    spacings = {}
+    layer = None
+    with open(tech_lef) as file:
+        for line in file:
+            words = line.replace(';', ' ').split()
+            if not words:
+                continue
+            keyword = words[0].upper()
+            if keyword == 'LAYER' and len(words) == 2:
+                layer = words[1]
+            elif keyword == 'END' and len(words) == 2 and words[1] == layer:
+                layer = None
+            elif layer and keyword == 'SPACING' and len(words) == 2:
+                spacings.setdefault(layer, round(float(words[1]) * 1000))
+            elif layer and keyword == 'WIDTH' and len(words) >= 3 and float(words[1]) == 0:
+                spacings[layer] = round(float(words[2]) * 1000)
+    return spacings
+
+
+def rule_keepouts(rects, placed_vias, vias, rule_spacing, layer_spacings):
+    """Metal around a held net's ruled shapes that keeps new wires at the rule's spacing.
+
+    Each ruled box grows by the rule's spacing less the layer's own, which
+    the router keeps anyway."""
+    boxes = []
+    ruled = [(layer, box) for layer, box, flag in rects if flag]
+    for via, x, y, _, flag in placed_vias:
+        if flag:
+            ruled += [(layer, (box[0] + x, box[1] + y, box[2] + x, box[3] + y))
+                      for layer, box in vias[via] if layer in rule_spacing]
+    for layer, (x1, y1, x2, y2) in ruled:
+        grow = rule_spacing.get(layer, 0) - layer_spacings.get(layer, 0)
+        if grow > 0:
+            boxes.append((layer, (x1 - grow, y1 - grow, x2 + grow, y2 + grow)))
+    return boxes
+
+
+def rule_spacings(design):
+    """Spacing of each non-default rule by layer."""
+    spacings = {}
+    section = design['sections'].get('NONDEFAULTRULES')
+    if not section:
+        return spacings
+    for name, tokens in section[2]['entries'].items():
+        spacings[name] = {tokens[index + 1]: int(tokens[tokens.index('SPACING', index) + 1])
+                          for index, token in enumerate(tokens) if token == 'LAYER'}
+    return spacings
+
+
+def metal(tokens, widths, vias, rules, via_layers):
+    """Every metal box (layer, box, ruled) of a net's wiring, vias included."""
+    rects, placed_vias = wire_shapes(tokens, widths, vias, rules, via_layers)
+    boxes = list(rects)
+    for via, x, y, _, ruled in placed_vias:
+        if via not in vias:
+            raise DefError(f'net {tokens[0]}: via {via} has no LEF shapes')
+        boxes += [(layer, (box[0] + x, box[1] + y, box[2] + x, box[3] + y), ruled)
+                  for layer, box in vias[via] if layer in widths]
+    return boxes
+
+
+def rule_spacing_misses(nets, touched, widths, vias, rules, via_layers, spacings):
+    """Touched nets' metal closer to a net with a non-default rule than that rule's spacing.
+
+    The held route sees the clock nets as special wiring, which has no rule
+    of its own, so the router keeps only the layer's own spacing to them."""
+    step = 5000
+    grid = {}
+    for name, tokens in nets.items():
+        rule = rule_name(split_net(tokens)[2])
+        if rule is None or name in touched:
+            continue
+        for layer, box, ruled in metal(tokens, widths, vias, rules, via_layers):
+            spacing = spacings[rule].get(layer)
+            if spacing is None or not ruled:
+                continue
+            for i in range((box[0] - spacing) // step, (box[2] + spacing) // step + 1):
+                for j in range((box[1] - spacing) // step, (box[3] + spacing) // step + 1):
+                    grid.setdefault((layer, i, j), []).append((box, spacing, name))
+    misses = []
+    for name in sorted(touched):
+        if name not in nets:
+            continue
+        for layer, box, _ in metal(nets[name], widths, vias, rules, via_layers):
+            seen = set()
+            for i in range(box[0] // step, box[2] // step + 1):
+                for j in range(box[1] // step, box[3] // step + 1):
+                    for other, spacing, other_name in grid.get((layer, i, j), []):
+                        gap_x = max(other[0] - box[2], box[0] - other[2], 0)
+                        gap_y = max(other[1] - box[3], box[1] - other[3], 0)
+                        if (gap_x * gap_x + gap_y * gap_y) < spacing * spacing and (other_name, other) not in seen:
+                            seen.add((other_name, other))
+                            misses.append((name, other_name, layer, box, (gap_x * gap_x + gap_y * gap_y) ** 0.5))
+    return misses
+
+
 def layers_of_vias(design, vias, routing_layers):
     """The two routing layers of each via, from the LEF and the DEF's own VIAS."""
     found = {}
@@ -308,6 +413,8 @@ def hold(args):
     design = read_def(args.input)
     touched = read_names(args.touched)
     rules = nondefault_rules(design)
+    spacings = rule_spacings(design)
+    layer_spacings = lef_spacings(args.tech_lef)
     via_layers = layers_of_vias(design, vias, routing_layer_order(args.tech_lef))
     nets = design['sections']['NETS'][2]
     missing = touched - set(nets['entries'])
@@ -325,12 +432,15 @@ def hold(args):
                         + ''.join(' + ' + ' '.join(words) for words in properties) + ' ;')
             continue
         rects, placed_vias = wire_shapes(tokens, widths, vias, rules, via_layers)
+        boxes = [(layer, box) for layer, box, _ in rects]
+        if rule_name(properties):
+            boxes += rule_keepouts(rects, placed_vias, vias, spacings[rule_name(properties)], layer_spacings)
         lines = ['    - ' + name + ''.join(f' ( {" ".join(pin)} )' for pin in connections)]
         use = [words for words in properties if words[0] == 'USE']
         if use:
             lines[0] += ' + USE ' + use[0][1]
-        wiring = [f'{layer} 0 ( {x} {y} ) {via}' for via, x, y, layer in placed_vias]
-        wiring += [held_path(layer, box) for layer, box in rects]
+        wiring = [f'{layer} 0 ( {x} {y} ) {via}' for via, x, y, layer, _ in placed_vias]
+        wiring += [held_path(layer, box) for layer, box in boxes]
         for index, statement in enumerate(wiring):
             lines.append(f'      {"+ ROUTED" if index == 0 else "NEW"} {statement}')
         lines.append('    ;')
@@ -413,10 +523,10 @@ def connected(tokens, design, widths, vias, macros, rules, via_layers, top_pins)
     rects, placed_vias = wire_shapes(tokens, widths, vias, rules, via_layers)
     shapes = []
     owners = []
-    for layer, box in rects:
+    for layer, box, _ in rects:
         shapes.append([(layer, box)])
         owners.append(None)
-    for via, x, y, _ in placed_vias:
+    for via, x, y, _, _ in placed_vias:
         if via not in vias:
             raise DefError(f'net {name}: via {via} has no LEF shapes')
         shapes.append([(layer, (box[0] + x, box[1] + y, box[2] + x, box[3] + y)) for layer, box in vias[via]])
@@ -564,6 +674,12 @@ def check(args):
             failures.append(f'net {name}: {len(open_pins)} pins not joined, {pieces} pieces'
                             + ''.join(f' ({" ".join(pin)})' for pin in open_pins[:4]))
     print(f'eco_def: {len(touched)} touched nets checked, {opens} not fully joined')
+
+    # Non-default rule spacing to the clock nets
+    misses = rule_spacing_misses(new_nets, touched, widths, vias, rules, via_layers, rule_spacings(after))
+    for name, other, layer, box, gap in misses:
+        failures.append(f'net {name}: {layer} at {box} is {gap / 1000:.3f} um from {other}, under its rule spacing')
+    print(f'eco_def: {len(misses)} touched shapes closer to a net with a non-default rule than its spacing')
 
     for failure in failures[:50]:
         print(f'eco_def: {failure}')

@@ -4,8 +4,9 @@
 # router sees it as fixed metal and cannot move it. The router moves
 # neighbours and clock trunks of ordinary nets, even FIXED or dont_touch
 # ones, and the top's clock tree is balanced by hand. This session starts
-# from the DEF, since the router crashed on special nets made in a session
-# read from the .odb.
+# from the DEF: the sign-off tool's closing notes (section ECOs) record a
+# router crash when the nets are made special in a session read from the
+# .odb, which we have not tried here.
 
 source flow/top/load.tcl
 
@@ -51,9 +52,13 @@ detailed_route {*}$route_args
 
 # Antennas on the routed wires
 # Each round jumps the nets that check_antennas finds and routes them again.
+# On routed wires repair_antennas has so far found the violations but
+# placed no jumper, so the rounds stop as soon as it places none.
 set round 0
 while {[check_antennas] && $round < 4} {
-    repair_antennas -jumper_only -allow_congestion
+    if {![repair_antennas -jumper_only -allow_congestion]} {
+        break
+    }
     detailed_route {*}$route_args
     incr round
 }

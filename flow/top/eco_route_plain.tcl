@@ -20,11 +20,20 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
+# A net left with one pin gets no guide, and the router stops at that pin
+# (DRT-0222), so the pin is taken off the net until the route is done.
+set lone_pins {}
 global_route -start_incremental -allow_congestion
 foreach name $touched {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set iterm [lindex [$net getITerms] 0]
+        lappend lone_pins [list $iterm $net]
+        $iterm disconnect
     }
 }
 global_route -end_incremental -allow_congestion
@@ -33,6 +42,10 @@ file mkdir $folder/reports
 set drc_report $folder/reports/drc_plain.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+foreach entry $lone_pins {
+    lassign $entry iterm net
+    $iterm connect $net
+}
 set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file

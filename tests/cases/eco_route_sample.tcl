@@ -3,12 +3,23 @@
 # No spare cells stand in the release database yet, so this rewires live
 # inputs instead: in each cell of a 4 x 4 grid over the die, the input pin
 # nearest the cell's centre moves to another net that has a pin 20 to 60 um
-# away (the nearest to 35 um), and one input on a tie cell's net moves as well. Nothing is placed,
-# resized or removed, and no clock net is touched. The wires stay as they
-# were, so the moved pins are open until the ECO route.
+# away (the nearest to 35 um), and one input on a tie cell's net moves as
+# well. Nothing is placed, resized or removed, and no clock net is touched.
+# The wires stay as they were, so the moved pins are open until the ECO
+# route.
 
 set input_odb $::env(SAMPLE_ODB)
 set folder $::env(SAMPLE_FOLDER)
+
+# Grid and reach (least, aimed and most, in um) can be set for other samples
+set grid 4
+if {[info exists ::env(SAMPLE_GRID)]} {
+    set grid $::env(SAMPLE_GRID)
+}
+lassign {20000 35000 60000} reach_min reach_aim reach_max
+if {[info exists ::env(SAMPLE_REACH)]} {
+    lassign [lmap value $::env(SAMPLE_REACH) {expr {int($value * 1000)}}] reach_min reach_aim reach_max
+}
 read_db $input_odb
 set block [ord::get_db_block]
 file mkdir $folder
@@ -80,20 +91,21 @@ foreach net [$block getNets] {
 }
 
 proc nearby_net {iterm x y} {
-    global bucket buckets
+    global bucket buckets reach_min reach_aim reach_max
     set own [$iterm getNet]
     set inst [$iterm getInst]
     set best NULL
     set best_distance 0
-    for {set i -3} {$i <= 3} {incr i} {
-        for {set j -3} {$j <= 3} {incr j} {
+    set span [expr {$reach_max / $bucket + 1}]
+    for {set i -$span} {$i <= $span} {incr i} {
+        for {set j -$span} {$j <= $span} {incr j} {
             set key "[expr {$x / $bucket + $i}] [expr {$y / $bucket + $j}]"
             if {![dict exists $buckets $key]} continue
             foreach entry [dict get $buckets $key] {
                 lassign $entry net px py
                 if {$net eq $own} continue
                 set distance [expr {abs($px - $x) + abs($py - $y)}]
-                if {$distance < 20000 || $distance > 60000} continue
+                if {$distance < $reach_min || $distance > $reach_max} continue
                 set shared 0
                 foreach other [$net getITerms] {
                     if {[$other getInst] eq $inst} {
@@ -101,7 +113,7 @@ proc nearby_net {iterm x y} {
                     }
                 }
                 if {$shared} continue
-                if {$best eq "NULL" || abs($distance - 35000) < abs($best_distance - 35000)} {
+                if {$best eq "NULL" || abs($distance - $reach_aim) < abs($best_distance - $reach_aim)} {
                     set best $net
                     set best_distance $distance
                 }
@@ -113,8 +125,8 @@ proc nearby_net {iterm x y} {
 
 # One input a grid cell
 set die [$block getDieArea]
-set columns 4
-set rows 4
+set columns $grid
+set rows $grid
 set moves {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
