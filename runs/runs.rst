@@ -263,6 +263,15 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - die 2,901,471
+   * - :doc:`top_eco_route`, sample metal-only ECO of 15 pins on the release 1.1 top
+     - b640aa2
+     - held ECO route and its check: 0 of 17,911 untouched nets changed (the plain incremental route changed 207)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - unchanged
 
 The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
 empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts
