@@ -67,8 +67,10 @@ The release database has no spare cells yet, so
 ``tests/cases/eco_route_sample.tcl`` makes a stand-in from the release
 1.1 top (``6_final.odb``): in each cell of a 4 x 4 grid over the die, the
 input pin nearest the centre moves to another net with a pin about 35 um
-away, and one input on a tie cell's net moves too. That gave 15 moved
-pins and 30 touched nets, none of them a clock net. The tie cell's net is
+away, and one input on a tie cell's net moves too. The database was the
+release 1.1 top of the main build (17,941 nets), which that build has
+since replaced with a newer top (18,081 nets). That gave 15 moved pins
+and 30 touched nets, none of them a clock net. The tie cell's net is
 left with its driver alone and gets no wire.
 
 Results
@@ -116,7 +118,8 @@ byte. The held route's check read::
     eco_def: pass
 
 ``tests/cases/eco_route_moved_wire.sh`` moves one Metal2 segment of an
-untouched net in the release DEF by one track, and the check fails on it::
+untouched net by one track. Run on the newer top's DEF, the check fails
+on it::
 
     eco_def: net aligner_index\[0\]: wiring changed
     eco_def: FAIL, 1 differences
