@@ -44,7 +44,8 @@ ci-floorplan: build/tile/5_place.odb
 # Every level from its RTL to GDS, the signoff command on each, then our own
 # scripts and the floorplan targets of the routed levels. Every step runs
 # even when an earlier one fails, and the closing line counts the failures.
-SIGNOFF_STEPS := tile-final tile-signoff top-gds views top-signoff floorplan-final own-checks
+SIGNOFF_STEPS := tile-final tile-signoff top-gds views top-signoff revb-gds views-revb revb-signoff \
+	floorplan-final own-checks
 .PHONY: signoff floorplan-final
 signoff:
 	@failed=0; \
@@ -54,8 +55,10 @@ signoff:
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
 
-floorplan-final: build/tile/6_final.odb build/top/6_final.odb
+floorplan-final: build/tile/6_final.odb build/top/6_final.odb build/revb/6_final.odb
 	LEVEL=bsc_tile STAGE=final ODB=build/tile/6_final.odb \
 		openroad -no_init -no_splash -exit flow/common/check_floorplan.tcl
 	LEVEL=bsc_top STAGE=final ODB=build/top/6_final.odb \
+		openroad -no_init -no_splash -exit flow/common/check_floorplan.tcl
+	LEVEL=bsc_top STAGE=final ODB=build/revb/6_final.odb \
 		openroad -no_init -no_splash -exit flow/common/check_floorplan.tcl

@@ -7,7 +7,9 @@ export FLOW_HOME
 CHECKS_BUILD := build/checks
 CHECKS_STA := timeout 3600 sta -threads 3 -no_init -no_splash -exit
 CHECKS_FLAT := check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
-OWN_CHECKS := check-xcheck check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir
+CHECKS_FLAT_REVB := check-flat-revb-func-slow check-flat-revb-func-fast check-flat-revb-shift-slow check-flat-revb-shift-fast
+OWN_CHECKS := check-xcheck check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir \
+	check-scan-revb $(CHECKS_FLAT_REVB)
 
 .PHONY: own-checks own-checks-cases $(OWN_CHECKS)
 
@@ -42,6 +44,21 @@ $(CHECKS_FLAT): check-flat-%:
 		$(CHECKS_STA) flow/checks/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/$*.log 2>&1; \
 		status=$$?; \
 		grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/flat_timing/$*.log || echo "FAIL flat $*: no result, see $(CHECKS_BUILD)/flat_timing/$*.log"; \
+		test $$status -eq 0
+
+# Revision B, from its ECO database: the chains and flat timing again
+check-scan-revb:
+	@echo "check: scan shift, top revision B"
+	@flow/checks/scan_shift top --netlist build/revb/6_final.v --name revb
+
+$(CHECKS_FLAT_REVB): check-flat-revb-%:
+	@echo "check: flat timing, revision B, $(subst -, ,$*)"
+	@mkdir -p $(CHECKS_BUILD)/flat_timing_revb
+	@FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+		FLAT_TOP_NETLIST=build/revb/6_final.v FLAT_TOP_SPEF=build/revb/6_final_$(word 2,$(subst -, ,$*)).spef \
+		$(CHECKS_STA) flow/checks/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_revb/$*.log 2>&1; \
+		status=$$?; \
+		grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/flat_timing_revb/$*.log || echo "FAIL flat revb $*: no result, see $(CHECKS_BUILD)/flat_timing_revb/$*.log"; \
 		test $$status -eq 0
 
 # TopMetal2 spacing of wide lines

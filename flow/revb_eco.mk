@@ -77,15 +77,15 @@ REVB_OPENROAD := openroad -threads 8 -no_init -no_splash -exit
 REVB_ENV := TOP_BUILD_DIR=$(REVB_BUILD) TILE_VIEWS_DIR=build/tile/views
 REVB_BACK := flow/top/load.tcl flow/common/reports.tcl flow/common/corners.tcl constraints/bsc_top_func.sdc \
 	constraints/bsc_top_shift.sdc
-.PHONY: revb-connect revb-route revb-final revb-gds revb-signoff
-revb-connect: $(REVB_BUILD)/5_1_eco_connect.odb
+.PHONY: revb-route revb-final revb-gds revb-signoff
 revb-route: $(REVB_BUILD)/5_2_eco_route.odb
 revb-final: $(REVB_BUILD)/6_final.odb
 revb-gds: $(REVB_BUILD)/6_final.gds
 revb-signoff: $(REVB_BUILD)/reports/signoff.txt
 
-$(REVB_BUILD)/stamps/connect.sha: $(REVB_BUILD)/logic_patch.json build/top/6_final.odb flow/top/eco_spares.tcl flow/top/load.tcl
-$(REVB_BUILD)/stamps/connect.sha: STAMP_VARS = threads=8
+$(REVB_BUILD)/stamps/connect.sha: $(REVB_BUILD)/logic_patch.json build/top/6_final.odb build/top/6_final.def flow/top/eco_spares.tcl \
+	flow/top/eco_revb.sh flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/top/load.tcl
+$(REVB_BUILD)/stamps/connect.sha: STAMP_VARS = threads=4
 $(REVB_BUILD)/stamps/final.sha: $(REVB_BUILD)/5_2_eco_route.odb flow/top/eco_final.tcl flow/top/spare_report.tcl \
 	flow/common/layer_rc.tcl $(REVB_BACK)
 $(REVB_BUILD)/stamps/gds.sha: $(REVB_BUILD)/6_final.def flow/top/gds_check.py
@@ -100,9 +100,14 @@ define revb_stage
 	@grep -h '^eco\|^revb:\|^spares:' $(REVB_BUILD)/logs/$(3).log || true
 endef
 
-$(REVB_BUILD)/5_1_eco_connect.odb: $(REVB_BUILD)/stamps/connect.sha
-	$(call revb_stage,eco_spares,ECO_START=build/top/6_final.odb ECO_PATCH=$(REVB_BUILD)/logic_patch.json ECO_OUT=$(REVB_BUILD),5_1_eco_connect)
-	@mv $(REVB_BUILD)/eco_connect.odb $@
+$(REVB_BUILD)/5_2_eco_route.odb: $(REVB_BUILD)/stamps/connect.sha
+	@echo "revb: spares wired and routed"
+	@mkdir -p $(REVB_BUILD)/logs
+	@QT_QPA_PLATFORM=offscreen $(REVB_ENV) flow/top/eco_revb.sh build/top/6_final.odb $(REVB_BUILD)/logic_patch.json \
+		$(REVB_BUILD)/eco > $(REVB_BUILD)/logs/5_2_eco_route.log 2>&1 || \
+		{ tail -n 40 $(REVB_BUILD)/logs/5_2_eco_route.log; rm -f $@; exit 1; }
+	@grep -h '^revb\|^eco: [0-9]\|^eco route: [0-9d]\|^eco_def: [0-9]' $(REVB_BUILD)/logs/5_2_eco_route.log
+	@cp $(REVB_BUILD)/eco/5_2_eco_route.odb $@
 
 $(REVB_BUILD)/6_final.odb: $(REVB_BUILD)/stamps/final.sha
 	$(call revb_stage,eco_final,,6_final)

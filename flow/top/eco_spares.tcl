@@ -60,11 +60,18 @@ proc net_driver {net} {
 }
 
 # Free spares
-# A spare is free while its output is open. The clock nets are listed
-# here, so that the patch can be refused if it touches one.
+# A spare is free while its output is open. One whose output the held
+# wiring leaves no access to is named in ECO_EXCLUDE by an earlier attempt.
+set excluded {}
+if {[info exists ::env(ECO_EXCLUDE)] && [file exists $::env(ECO_EXCLUDE)]} {
+    set file [open $::env(ECO_EXCLUDE)]
+    set excluded [split [string trim [read $file]] \n]
+    close $file
+}
 set free {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_[a-z]+_\d+_} [$inst getName]] || [string match *_dff* [$inst getName]]} continue
+    if {[$inst getName] in $excluded} continue
     set master [$inst getMaster]
     if {[string match sg13g2_tie* [$master getName]]} continue
     set open 1
@@ -78,115 +85,132 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Fixed points of each gate
-# A gate's place is pulled towards the driver of each net that it reads,
-# towards each pin that it will drive, and towards the other patch gates
-# that it is wired to.
-set known_nets {}
-set pulls {}
-set links {}
-foreach gate $gates {
-    set name [dict get $gate name]
-    dict set pulls $name {}
-    dict set links $name {}
-    dict for {pin net_name} [dict get $gate inputs] {
-        set net [find_net $net_name]
-        if {$net ne ""} {
-            set driver [net_driver $net]
-            if {$driver ne ""} {
-                dict lappend pulls $name [iterm_xy $driver]
-            } else {
-                foreach bterm [$net getBTerms] {
-                    set box [[lindex [$bterm getBPins] 0] getBBox]
-                    dict lappend pulls $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-                }
-            }
-            dict set known_nets $net_name $net
-        }
-    }
-}
-foreach move $moves {
-    set inst [find_inst [dict get $move instance]]
-    set iterm [$inst findITerm [dict get $move pin]]
-    foreach gate $gates {
-        dict for {pin net_name} [dict get $gate output] {
-            if {$net_name eq [dict get $move to]} {
-                dict lappend pulls [dict get $gate name] [iterm_xy $iterm]
-            }
-        }
-    }
-}
-foreach gate $gates {
-    dict for {pin out_name} [dict get $gate output] {
-        foreach other $gates {
-            dict for {other_pin in_name} [dict get $other inputs] {
-                if {$in_name eq $out_name} {
-                    dict lappend links [dict get $gate name] [dict get $other name]
-                    dict lappend links [dict get $other name] [dict get $gate name]
-                }
-            }
-        }
-    }
-}
-
-# Targets by relaxation: fixed pulls stay, linked gates average
-set targets {}
-foreach gate $gates {
-    set name [dict get $gate name]
-    set points [dict get $pulls $name]
-    if {[llength $points] == 0} {
-        set points [concat {*}[dict values $pulls]]
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
-    dict set targets $name [list $x $y]
-}
-for {set round 0} {$round < 20} {incr round} {
-    foreach gate $gates {
-        set name [dict get $gate name]
-        set points [concat [dict get $pulls $name] [lmap other [dict get $links $name] {dict get $targets $other}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
-        dict set targets $name [list $x $y]
-    }
-}
-
-# Nearest free spare of each type
-# Gates with the most fixed points choose first.
-set order [lsort -integer -decreasing -index 1 [lmap gate $gates {list [dict get $gate name] [llength [dict get $pulls [dict get $gate name]]]}]]
-set chosen {}
-foreach entry $order {
-    set name [lindex $entry 0]
-    foreach gate $gates {
-        if {[dict get $gate name] eq $name} {
-            set type [dict get $gate type]
-        }
-    }
+# Places, from the moved pins backwards
+# The gate that drives a moved pin takes the free spare nearest that pin,
+# and every gate takes the free spare nearest the gate that it feeds, so
+# that the patch sits in one cluster beside the logic that it joins. A
+# gate that feeds no other takes the spare nearest the drivers of its
+# inputs.
+proc nearest_spare {type x y} {
+    global free chosen
     if {![dict exists $free $type] || [llength [dict get $free $type]] == 0} {
-        error "eco: no free spare $type left for $name"
+        error "eco: no free spare $type left"
     }
-    lassign [dict get $targets $name] tx ty
     set best ""
     set best_distance 1e18
     foreach inst [dict get $free $type] {
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $inst
         }
     }
     dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $best]
-    dict set chosen $name $best
-    lassign [$best getLocation] x y
-    puts [format "eco: %-10s %-15s on %-28s at %8.1f %7.1f, %6.1f um from its target" $name $type [$best getName] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$best_distance / double($dbu)}]]
+    return [list $best $best_distance]
+}
+
+set gate_of {}
+set driver_of {}
+foreach gate $gates {
+    dict set gate_of [dict get $gate name] $gate
+    dict for {pin net_name} [dict get $gate output] {
+        dict set driver_of $net_name [dict get $gate name]
+    }
+}
+set queue {}
+set targets {}
+foreach move $moves {
+    set name [dict get $driver_of [dict get $move to]]
+    if {[dict exists $targets $name]} continue
+    set iterm [[find_inst [dict get $move instance]] findITerm [dict get $move pin]]
+    dict set targets $name [iterm_xy $iterm]
+    lappend queue $name
+}
+set chosen {}
+proc assign {name} {
+    global gate_of targets chosen dbu
+    set gate [dict get $gate_of $name]
+    lassign [dict get $targets $name] tx ty
+    lassign [nearest_spare [dict get $gate type] $tx $ty] inst distance
+    dict set chosen $name $inst
+    lassign [$inst getLocation] x y
+    puts [format "eco: %-12s %-15s on %-28s at %8.1f %7.1f, %6.1f um from its target" $name [dict get $gate type] \
+        [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
+    return [list $x $y]
+}
+while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set place [assign $name]
+    dict for {pin net_name} [dict get [dict get $gate_of $name] inputs] {
+        if {[dict exists $driver_of $net_name]} {
+            set feeder [dict get $driver_of $net_name]
+            if {![dict exists $targets $feeder]} {
+                dict set targets $feeder $place
+                lappend queue $feeder
+            }
+        }
+    }
+}
+foreach gate $gates {
+    set name [dict get $gate name]
+    if {[dict exists $chosen $name]} continue
+    set points {}
+    dict for {pin net_name} [dict get $gate inputs] {
+        set net [find_net $net_name]
+        if {$net ne "" && [net_driver $net] ne ""} {
+            lappend points [iterm_xy [net_driver $net]]
+        }
+    }
+    if {![llength $points]} {
+        error "eco: $name feeds no moved pin and reads no placed driver"
+    }
+    dict set targets $name [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    assign $name
+}
+
+# Long patch nets
+# A patch net that runs further than the reach below from its driver gets
+# a free spare buf_4 beside the driver, since an _1 gate on 0.15 pF of
+# wire breaks the slew limit (the abort net from the decoder to armed in
+# the refresh control runs about 800 um).
+set reach [expr {200 * $dbu}]
+set buffers {}
+foreach gate $gates {
+    set name [dict get $gate name]
+    dict for {pin net_name} [dict get $gate output] {
+        lassign [[dict get $chosen $name] getLocation] x y
+        set far 0
+        foreach other $gates {
+            dict for {other_pin in_name} [dict get $other inputs] {
+                if {$in_name eq $net_name} {
+                    lassign [[dict get $chosen [dict get $other name]] getLocation] load_x load_y
+                    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+                }
+            }
+        }
+        foreach move $moves {
+            if {[dict get $move to] eq $net_name} {
+                lassign [iterm_xy [[find_inst [dict get $move instance]] findITerm [dict get $move pin]]] load_x load_y
+                set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+            }
+        }
+        if {$far > $reach} {
+            lassign [nearest_spare sg13g2_buf_4 $x $y] inst distance
+            set buffer_name eco_buffer_[llength $buffers]
+            dict set chosen $buffer_name $inst
+            lappend buffers [list $buffer_name $name $pin $net_name]
+            puts [format "eco: %-12s sg13g2_buf_4    on %-28s drives %s over %.1f um" $buffer_name [$inst getName] $net_name [expr {$far / double($dbu)}]]
+        }
+    }
 }
 
 # Rewire
 # Spare inputs leave their ties, the outputs get the patch's new nets, and
 # the moved pins leave their nets for the new ones. Every net that gains or
 # loses a pin is listed for the router.
+set known_nets {}
 set touched {}
 proc touch {net} {
     global touched
@@ -223,10 +247,28 @@ foreach gate $gates {
         touch $net
     }
     dict for {pin net_name} [dict get $gate output] {
+        set buffered [lsearch -inline -index 3 $buffers $net_name]
+        if {$buffered ne ""} {
+            set net_name ${net_name}_source
+        }
         set net [patch_net $net_name]
         [$inst findITerm $pin] connect $net
         touch $net
     }
+    $inst setDoNotTouch 1
+}
+foreach entry $buffers {
+    lassign $entry buffer_name - - net_name
+    set inst [dict get $chosen $buffer_name]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm A]
+    set old [$iterm getNet]
+    $old setDoNotTouch 0
+    touch $old
+    $iterm disconnect
+    $iterm connect [patch_net ${net_name}_source]
+    [$inst findITerm X] connect [patch_net $net_name]
+    touch [patch_net $net_name]
     $inst setDoNotTouch 1
 }
 foreach move $moves {
@@ -258,11 +300,14 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $file
 set file [open $out/spares_used.txt w]
-puts $file "# gate\ttype\tspare\tx_um\ty_um"
+puts $file "# gate\ttype\tspare\tx0_um\ty0_um\tx1_um\ty1_um"
 dict for {name inst} $chosen {
-    lassign [$inst getLocation] x y
-    puts $file [format "%s\t%s\t%s\t%.2f\t%.2f" $name [[$inst getMaster] getName] [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set box [$inst getBBox]
+    puts $file [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $name [[$inst getMaster] getName] [$inst getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 close $file
 puts "eco: [dict size $chosen] spares used, [llength $moves] pins moved, [dict size $touched] nets touched"
 write_db $out/eco_connect.odb
+write_def $out/eco_connect.def

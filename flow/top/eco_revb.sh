@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Revision B: spares wired and routed, with other spares where one is blocked
+#
+#   flow/top/eco_revb.sh START_ODB PATCH FOLDER
+#
+# A spare's output was left open in revision A's routing, so a held wire
+# can cover every access to it. The router then reports a short at that
+# spare, which is set aside, and the patch is mapped and routed again, up
+# to four times.
+
+set -euo pipefail
+
+start=$1
+patch=$2
+folder=$3
+mkdir -p $folder
+exclude=$folder/excluded_spares.txt
+: > $exclude
+
+for attempt in 1 2 3 4; do
+    echo "revb: attempt $attempt, $(wc -l < $exclude) spares set aside"
+    attempt_folder=$folder/attempt_$attempt
+    rm -rf $attempt_folder
+    mkdir -p $attempt_folder
+    ECO_START=$start ECO_PATCH=$patch ECO_OUT=$attempt_folder ECO_EXCLUDE=$exclude \
+        openroad -threads 4 -no_init -no_splash -exit flow/top/eco_spares.tcl > $attempt_folder/connect.log 2>&1 || \
+        { tail -n 30 $attempt_folder/connect.log; exit 1; }
+    grep -h '^eco' $attempt_folder/connect.log
+    if flow/top/eco_route.sh $attempt_folder/eco_connect.odb $attempt_folder/eco_connect.def \
+            $attempt_folder/touched_nets.txt $attempt_folder/route; then
+        cp $attempt_folder/route/eco_route.odb $folder/5_2_eco_route.odb
+        cp $attempt_folder/touched_nets.txt $attempt_folder/spares_used.txt $folder/
+        exit 0
+    fi
+
+    # Spares inside a router violation's box
+    report=$attempt_folder/route/reports/drc.rpt
+    test -s $report || { echo "revb: the route failed without a router violation"; exit 1; }
+    blocked=$(python3 - $report $attempt_folder/spares_used.txt <<'PYTHON'
+import re
+import sys
+
+boxes = [tuple(float(value) for value in match)
+         for match in re.findall(r'bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)', open(sys.argv[1]).read())]
+for line in open(sys.argv[2]):
+    if line.startswith('#'):
+        continue
+    gate, kind, spare, x0, y0, x1, y1 = line.split('\t')
+    x0, y0, x1, y1 = (float(value) for value in (x0, y0, x1, y1))
+    if any(bx0 <= x1 and bx1 >= x0 and by0 <= y1 and by1 >= y0 for bx0, by0, bx1, by1 in boxes):
+        print(spare)
+PYTHON
+)
+    if [ -z "$blocked" ]; then
+        echo "revb: no spare lies in the router's violations, see $report"
+        exit 1
+    fi
+    echo "$blocked" | tee -a $exclude | sed 's/^/revb: set aside /'
+done
+echo "revb: no routable set of spares in four attempts"
+exit 1
