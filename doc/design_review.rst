@@ -231,3 +231,51 @@ its severity, its fix and the test or run that covers it.
      - Every full-height region is recomputed at the row count of the
        outline being budgeted.
      - none run, the arithmetic is in the outline record
+   * - Release 1.1's layout has no spare cells, so revision B cannot be a
+       metal-only change to it. Adding spares changes the top's placement,
+       tree, routes, views and recorded figures.
+     - high
+     - Revision A is release 1.1's design with spares, laid out again and
+       released as 1.2 with its own whole run, record and views. Revision B
+       starts from that routed database, and the integration notes say that
+       release 1.1 cannot take it.
+     - the whole sign-off run of revision A with ``--record``, and
+       ``rebuilt`` on its views
+   * - The clock-tree stage removes every buffer that drives nothing, so
+       spare buffers placed before the tree would be gone before routing.
+       The stitch stage stops on a flip-flop with a tied or open clock.
+     - high
+     - The spare flip-flops go in before stitching, on ``core_clk`` in the
+       core chains, and the spare gates in a stage of their own after the
+       tree. The spares are counted again on the routed database.
+     - the spare count by region and type in the final stage's log of
+       revision A
+   * - ABORT must pop the head word, and ``fifo_pop`` enables the head
+       register on the top's most critical path. Putting the ABORT into
+       ``waiting`` would also reach the shadow set's clock-gate enables, and
+       a metal-only change cannot resize.
+     - high
+     - ``abort_pop`` is built from register outputs and ORed in near the end
+       of ``fifo_pop`` and into the clear of ``armed``. The ECO places the
+       patch backwards from the moved pins, so that its gates sit in the
+       decoder's cluster, and reads the slack through the patch.
+     - setup at the head register and at ``armed`` in revision B's whole
+       run
+   * - The router moves neighbouring nets and clock trunks in an ECO even
+       when they are fixed, and ``[frozen]`` compares the tree's cells,
+       places and sinks but not its wires.
+     - medium
+     - Every net but the touched ones is held as special wiring while the
+       patch routes, and the touched nets' wiring is spliced back and
+       checked net by net against the start.
+     - the ECO route's own check and the ``frozen`` check of revision B's
+       whole run
+   * - ABORT clears ``armed`` only. The frame's CAL_WRITE and TAPER_WRITE
+       words executed before its ARM, so the next refresh still reads them,
+       and "cancels the frame" overstated it.
+     - medium
+     - ABORT cancels the commit of the frame, not its table writes. The
+       interface says that the host rewrites any entry that it wants back.
+     - the ``abort`` test of revision B's bench, which sends table writes,
+       ARM, ABORT, a frame without table writes and a strobe, and checks
+       that the written entries are used
