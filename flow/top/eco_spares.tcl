@@ -171,37 +171,50 @@ foreach gate $gates {
 }
 
 # Long patch nets
-# A patch net that runs further than the reach below from its driver gets
-# a free spare buf_4 beside the driver, since an _1 gate on 0.15 pF of
-# wire breaks the slew limit (the abort net from the decoder to armed in
-# the refresh control runs about 800 um).
+# A patch net with loads further than the reach below from its driver
+# gets a free spare buf_4 beside the driver for those loads, since an _1
+# gate on 0.15 pF of wire breaks the slew limit (the abort net from the
+# decoder to armed in the refresh control runs about 600 um). The near
+# loads stay on the gate, so that the buffer is not in their path.
 set reach [expr {200 * $dbu}]
 set buffers {}
+set far_loads {}
 foreach gate $gates {
     set name [dict get $gate name]
     dict for {pin net_name} [dict get $gate output] {
         lassign [[dict get $chosen $name] getLocation] x y
-        set far 0
+        set far {}
+        set farthest 0
         foreach other $gates {
             dict for {other_pin in_name} [dict get $other inputs] {
-                if {$in_name eq $net_name} {
-                    lassign [[dict get $chosen [dict get $other name]] getLocation] load_x load_y
-                    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+                if {$in_name ne $net_name} continue
+                lassign [[dict get $chosen [dict get $other name]] getLocation] load_x load_y
+                set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+                if {$distance > $reach} {
+                    lappend far "[dict get $other name]/$other_pin"
+                    set farthest [expr {max($farthest, $distance)}]
                 }
             }
         }
         foreach move $moves {
-            if {[dict get $move to] eq $net_name} {
-                lassign [iterm_xy [[find_inst [dict get $move instance]] findITerm [dict get $move pin]]] load_x load_y
-                set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+            if {[dict get $move to] ne $net_name} continue
+            lassign [iterm_xy [[find_inst [dict get $move instance]] findITerm [dict get $move pin]]] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance > $reach} {
+                lappend far "[dict get $move instance]/[dict get $move pin]"
+                set farthest [expr {max($farthest, $distance)}]
             }
         }
-        if {$far > $reach} {
+        if {[llength $far]} {
             lassign [nearest_spare sg13g2_buf_4 $x $y] inst distance
             set buffer_name eco_buffer_[llength $buffers]
             dict set chosen $buffer_name $inst
-            lappend buffers [list $buffer_name $name $pin $net_name]
-            puts [format "eco: %-12s sg13g2_buf_4    on %-28s drives %s over %.1f um" $buffer_name [$inst getName] $net_name [expr {$far / double($dbu)}]]
+            lappend buffers [list $buffer_name $net_name]
+            foreach load $far {
+                dict set far_loads $load ${net_name}_far
+            }
+            puts [format "eco: %-12s sg13g2_buf_4    on %-28s drives %d loads of %s over %.1f um" $buffer_name \
+                [$inst getName] [llength $far] $net_name [expr {$farthest / double($dbu)}]]
         }
     }
 }
@@ -242,15 +255,14 @@ foreach gate $gates {
             touch $old
             $iterm disconnect
         }
+        if {[dict exists $far_loads "[dict get $gate name]/$pin"]} {
+            set net_name [dict get $far_loads "[dict get $gate name]/$pin"]
+        }
         set net [patch_net $net_name]
         $iterm connect $net
         touch $net
     }
     dict for {pin net_name} [dict get $gate output] {
-        set buffered [lsearch -inline -index 3 $buffers $net_name]
-        if {$buffered ne ""} {
-            set net_name ${net_name}_source
-        }
         set net [patch_net $net_name]
         [$inst findITerm $pin] connect $net
         touch $net
@@ -258,7 +270,7 @@ foreach gate $gates {
     $inst setDoNotTouch 1
 }
 foreach entry $buffers {
-    lassign $entry buffer_name - - net_name
+    lassign $entry buffer_name net_name
     set inst [dict get $chosen $buffer_name]
     $inst setDoNotTouch 0
     set iterm [$inst findITerm A]
@@ -266,9 +278,9 @@ foreach entry $buffers {
     $old setDoNotTouch 0
     touch $old
     $iterm disconnect
-    $iterm connect [patch_net ${net_name}_source]
-    [$inst findITerm X] connect [patch_net $net_name]
-    touch [patch_net $net_name]
+    $iterm connect [patch_net $net_name]
+    [$inst findITerm X] connect [patch_net ${net_name}_far]
+    touch [patch_net ${net_name}_far]
     $inst setDoNotTouch 1
 }
 foreach move $moves {
@@ -280,7 +292,11 @@ foreach move $moves {
     }
     touch $old
     $iterm disconnect
-    set net [patch_net [dict get $move to]]
+    set to [dict get $move to]
+    if {[dict exists $far_loads "[dict get $move instance]/[dict get $move pin]"]} {
+        set to [dict get $far_loads "[dict get $move instance]/[dict get $move pin]"]
+    }
+    set net [patch_net $to]
     $iterm connect $net
     touch $net
 }
