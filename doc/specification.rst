@@ -727,6 +727,78 @@ tile, so the limit is split into 1% (12 mV) for the tile and 2% (24 mV) for
 the top.
 
 
+Spare cells
+-----------
+
+The top carries spare cells, so that a late functional change can be wired
+from them in metal alone. The tile carries none, so a change inside a tile
+needs a new tile layout. The spares come in clusters of 16 around one spare
+flip-flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small function, with the others
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - two- and three-input functions in one gate
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - long wires, slew and hold repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register, clocked by ``core_clk`` and in a core scan chain
+
+Every input of a spare gate is tied low, at most eight to a tie cell, and
+its output is open. The flip-flop has D tied low, its reset tied high, and
+SCE on the nearest scan enable. The count is 2.5% of the placed cells,
+which is about 2% of the routed ones, because the tree and repair add about
+a quarter. That gives 20 clusters, 320 spare cells and 120 ties. The
+clusters are placed by region, in proportion to each region's cells, at
+equal counts of cells along the region's length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - region
+     - clusters
+     - place
+   * - decoder
+     - 1
+     - at the centre of the decoder's cells, in its box at the foot of the
+       spine
+   * - refresh control
+     - 1
+     - at the centre of the refresh control's cells
+   * - south strip
+     - 6
+     - along the strip, west to east
+   * - SRAM channels
+     - 3
+     - along channels A and B
+   * - spine
+     - 8
+     - along the spine, south to north
+   * - aligner column
+     - 1
+     - beside the aligner's cells
+
+The flip-flops go in before the chains are stitched, so that they join the
+core chains and the clock tree. The gates go in after the tree, because the
+tree's stage removes every buffer without a load, and they are
+``dont_touch`` from then on. The flip-flops stay free, since the tree and
+the hold repair must reach them. The final stage counts the spares again on
+the routed database. Their area counts in the utilization.
+
+
 Utilization
 -----------
 
