@@ -149,13 +149,17 @@ foreach net [$block getNets] {
     for {set part 0} {$part < $parts} {incr part} {
         if {$part == $nearest} continue
         lassign [lindex $groups $part] group x y
-        set pins [get_pins [lmap entry $group {string cat [[[lindex $entry 0] getInst] getName] / [[[lindex $entry 0] getMTerm] getName]}]]
-        if {[llength $pins] != [llength $group]} {
-            error "eco: [llength $pins] of [llength $group] load pins of [$net getName] found by name"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_fanout_${round}_$split]
+        set buffered [odb::dbNet_create $block eco_fanout_net_${round}_$split]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        foreach entry $group {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $buffered
         }
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name eco_fanout_${round}_$split -net_name eco_fanout_net_${round}_$split
         incr split
     }
 }
