@@ -25,11 +25,12 @@ foreach net [$block getNets] {
 puts "eco route: [llength $routed_nets] nets to route"
 
 # Layers and guides, as in the global route stage
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The patch stays below Metal5, so that Via4 and Metal5 keep revision A's
+# masks along with the top metals.
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
 
 # The held wiring fills most of the router cells on every layer, so the
 # guides of a few nets are allowed to overflow. The detailed router takes
