@@ -948,3 +948,41 @@ results.
 
 In ``abort_strobe`` a strobe at b to b + 3 committed the frame and one from
 b + 4 on was ignored, which is the earliest bound that the interface gives.
+
+Layout
+~~~~~~
+
+Revision B is made from revision A's routed top by a metal-only ECO: every
+gate of the patch is one of revision A's spares, and no cell is added,
+moved, resized or removed. No tool computes a functional patch, so the
+project's own script does it in three steps.
+
+#. Logic (``flow/eco/logic_patch.py``). Revision B's RTL is synthesized
+   with revision A's settings, and its netlist is matched against revision
+   A's layout netlist by random simulation, with registers, clock gates and
+   macros matched by name. The registers whose next state differs are the
+   head register, the FIFO read pointer and ``armed``. The script finds the
+   nets of revision A whose replacement makes every register agree (the
+   rectification points), builds each replacement from revision B's logic
+   on nets that revision A already has, and maps it onto the spare types
+   with ABC. Where the new top gate can be merged with the one gate that
+   reads it into a single spare, it is, and the old gate is left in place
+   with no load. The patched netlist is then simulated against revision B
+   again, and the small cones are proved exhaustively.
+#. Spares (``flow/top/eco_spares.tcl``). The gate that drives a moved pin
+   takes the free spare of its type nearest that pin, and every other gate
+   takes the one nearest the gate that it feeds, so the patch stays in one
+   cluster. A patch net with loads more than 200 um away gets a spare
+   ``sg13g2_buf_4`` for those loads. The spares' inputs leave their ties and
+   the moved pins leave their nets.
+#. Route (``flow/top/eco_route.sh``). Only the nets whose pins changed are
+   routed, below Metal5, in a session where every other net is held as
+   special wiring. Their wiring is spliced into revision A's DEF and checked
+   net by net against it. A spare whose output the held wiring has covered
+   gives a short, and ``flow/top/eco_revb.sh`` then sets it aside and maps
+   the patch again.
+
+Revision B's sign-off configuration includes the same limits and adds a
+``[frozen]`` table against revision A's routed database: ports, pins, pin
+order, outline, placement, base layers, the clock tree, and Via4 to
+TopMetal2.
