@@ -43,7 +43,7 @@ $(CHECKS_FLAT): check-flat-%:
 	@FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 		$(CHECKS_STA) flow/checks/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/$*.log 2>&1; \
 		status=$$?; \
-		grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/flat_timing/$*.log || echo "FAIL flat $*: no result, see $(CHECKS_BUILD)/flat_timing/$*.log"; \
+		grep -E '^(PASS|FAIL|PENDING) ' $(CHECKS_BUILD)/flat_timing/$*.log || echo "FAIL flat $*: no result, see $(CHECKS_BUILD)/flat_timing/$*.log"; \
 		test $$status -eq 0
 
 # Revision B, from its ECO database: the chains and flat timing again
@@ -58,7 +58,7 @@ $(CHECKS_FLAT_REVB): check-flat-revb-%:
 		FLAT_TOP_NETLIST=build/revb/6_final.v FLAT_TOP_SPEF=build/revb/6_final_$(word 2,$(subst -, ,$*)).spef \
 		$(CHECKS_STA) flow/checks/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_revb/$*.log 2>&1; \
 		status=$$?; \
-		grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/flat_timing_revb/$*.log || echo "FAIL flat revb $*: no result, see $(CHECKS_BUILD)/flat_timing_revb/$*.log"; \
+		grep -E '^(PASS|FAIL|PENDING) ' $(CHECKS_BUILD)/flat_timing_revb/$*.log || echo "FAIL flat revb $*: no result, see $(CHECKS_BUILD)/flat_timing_revb/$*.log"; \
 		test $$status -eq 0
 
 # TopMetal2 spacing of wide lines

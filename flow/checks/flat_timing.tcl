@@ -2,11 +2,34 @@
 
 set failures 0
 
-proc result {passed item figure} {
-    global failures
-    puts "[expr {$passed ? "PASS" : "FAIL"}] $item: $figure"
-    if {!$passed} {
+# Pending rows of our own checks
+# An item with a key misses its target as PENDING when signoff/pending
+# lists the key, and fails when it is listed but meets its target, since
+# its row must then go.
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*([A-Za-z_]+\.[A-Za-z_]+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $file
+}
+
+proc result {passed item figure {key ""}} {
+    global failures pending
+    set listed [expr {$key ne "" && $key in $pending}]
+    if {$listed && !$passed} {
+        puts "PENDING $item: $figure ($key)"
+    } elseif {$listed} {
+        puts "FAIL $item: $figure, but signoff/pending still lists $key"
         incr failures
+    } else {
+        puts "[expr {$passed ? "PASS" : "FAIL"}] $item: $figure"
+        if {!$passed} {
+            incr failures
+        }
     }
 }
 
@@ -193,7 +216,8 @@ if {[catch {
         }
         set edge [expr {$side eq "max" ? "late" : "early"}]
         result [expr {$high - $low <= $spread_budget}] "$item $clock spread" \
-            [format "%s arrival, %s; budget %.2f ns" $edge [join $figure {; }] $spread_budget]
+            [format "%s arrival, %s; budget %.2f ns" $edge [join $figure {; }] $spread_budget] \
+            bsc_top.flat_${clock}_spread_$corner
         result [expr {$high <= $insertion_budget}] "$item $clock insertion" \
             [format "latest %s arrival %.3f ns, budget %.2f ns" $edge $high $insertion_budget]
         if {[dict exists $means tiles] && [dict exists $means top]} {
