@@ -11,12 +11,24 @@ one 1.2 V supply and has no pads. Command words come in on the west edge on
 so that they can run straight into the front-end link partition placed
 beside it.
 
-This page describes release 1.1, the design of commit b11ca5c. Its
-figures come from the clean ``make signoff`` of that commit, which rebuilds
-the tile's layout of release 1.0 and the top's layout of commit 2e14852
-exactly, and from ``make views`` on that build, unless the text names
-another run. After a new layout, ``make views`` prints most of them again
-into ``build/views/bsc_top/views.txt``, the Liberty files give the arcs and
+This page describes release 1.2, whose top comes in two revisions.
+Revision A is the design of release 1.1 laid out again with spare cells,
+and revision B adds the ABORT command to revision A's routed top by a
+metal-only change (see the specification, sections Spare cells and Revision
+B). Both revisions have the same pins, outline and supplies, so a chip can
+take either without a change to its floorplan or grid. A chip whose host is
+to use ABORT takes revision B, and any other chip takes revision A. The
+views of revision A are in ``build/views/bsc_top/``, and those of revision B
+in ``build/views/bsc_top_revb/``, with their LEF and Liberty views committed
+under ``views/bsc_top/`` and ``views/bsc_top_revb/``. The tile is that of
+release 1.1.
+
+Where the text names no newer run, the figures in the sections that follow
+still come from release 1.1's build, the clean ``make signoff`` of commit
+b11ca5c, which rebuilds the tile's layout of release 1.0 and the top's
+layout of commit 2e14852 exactly, and ``make views`` on that build. Release 1.2's views print their
+own figures into ``build/views/bsc_top/views.txt`` and
+``build/views/bsc_top_revb/views.txt``, the Liberty files give the arcs and
 pin capacitances, and the abstract gives single pins inside a group.
 
 
@@ -648,6 +660,93 @@ Only the shift mode is timed for test. A capture pulse with ``test_mode`` = 1
 and ``scan_en`` = 0 is covered by neither mode's constraints.
 
 
+Spare cells
+-----------
+
+The top of release 1.2 carries 320 spare cells in 20 clusters, so that a
+later change of its logic can be made in metal alone. Each cluster is built
+around one spare flip-flop and holds these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - cell
+     - per cluster
+     - in the top
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 40 each
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 20 each
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - 20 each
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 20
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - 100 and 20
+
+The clusters are shared out by region in proportion to the region's cells,
+at equal counts of cells along its length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - region
+     - clusters
+     - place
+   * - decoder
+     - 1
+     - at 1,428 x 77 um, inside the decoder's box at the foot of the spine
+   * - refresh control
+     - 1
+     - at the centre of the refresh control's cells
+   * - south strip
+     - 6
+     - along the strip, west to east
+   * - SRAM channels
+     - 3
+     - along channels A and B
+   * - spine
+     - 8
+     - along the spine, south to north
+   * - aligner column
+     - 1
+     - beside the aligner's cells
+
+Every input of a spare gate is tied low, at most eight inputs to a tie cell,
+and every output is left open. The gates are ``dont_touch``, so no repair
+step of the flow sizes, moves or removes them. The flip-flop has D tied low,
+its reset tied high and SCE on the nearest scan enable. It is left free,
+because the clock tree and the hold repair must reach it, so it is clocked by
+``core_clk`` and sits in a core scan chain. Chains 4 to 6 hold 8, 6 and 6
+spare flip-flops and 1,020 flip-flops each (``build/top/scan_chains.tsv``
+of release 1.2's main build at commit a4128a6). The spares take 4,246 um2,
+which raises the top's routed utilization from 43.3% to 43.9%. The netlist
+names each spare after its cluster, for example
+``spare_decoder_0_nand2_1_0``.
+
+A later change uses the spares through a metal-only ECO of the routed top,
+as revision B does (see the run record Revision B, metal-only ECO of the
+top). The patch logic is mapped onto the spare types, and each gate takes the
+nearest free spare, so that the patch stays beside the logic that it changes. The
+inputs of those spares leave their ties, and the moved load pins leave their
+old nets. Only the nets whose pins changed are routed, in a session where
+every other net is held, and the result is judged by the sign-off's
+``frozen`` check against the routed database that it was made from. Revision
+B used 11 spares, 8 of them from the decoder's cluster and 3 from two
+clusters of the south strip, and leaves 309 unused.
+
+The tile has no spares, so a change inside a tile needs a new tile layout.
+Release 1.1's masks have no spares either and cannot take revision B.
+
+
 Hand-off views
 --------------
 
@@ -728,10 +827,15 @@ clock-tree arcs and fails the view where:
 * a supply port is not a ``pg_pin`` of the ``voltage_map``, or
 * a file cannot be parsed.
 
-The top's LEF and Liberty views are also committed under ``views/bsc_top/``,
-each marked as generated on its first line. The top's sign-off holds them
-equal to the ones that ``make views`` builds (``[[rebuilt]]``), so after a new
-layout they must be copied from ``build/views/bsc_top/`` and committed again.
+Revision B's views are the same files, built by ``make views-revb`` from
+its own database into ``build/views/bsc_top_revb/``.
+
+The top's LEF and Liberty views are also committed under ``views/bsc_top/``
+and ``views/bsc_top_revb/``, each marked as generated on its first line. The
+top's sign-off holds them equal to the ones that ``make views`` builds
+(``[[rebuilt]]``), and revision B's sign-off does the same for its own, so
+after a new layout they must be copied from ``build/views/bsc_top/`` or
+``build/views/bsc_top_revb/`` and committed again.
 
 The bit-sliced placement of each tile's datapath registers is part of the
 hand-off too. ``flow/tile/bitslice.tcl`` computes the sites and places the
@@ -743,8 +847,257 @@ same in releases 1.0 and 1.1, all 774 registers lie on their sites
 (0.000 um at most, against 95% within 2 um and none beyond 10 um).
 
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
+
+The tile of release 1.2 is that of release 1.1. Revision A of the top is a
+new layout with the spares, and revision B is revision A's routed top with
+11 spares wired in by a metal-only ECO. In every level and revision the
+outline, the obstructions, the supply straps and every pin shape and the
+order of the pins are unchanged. The table compares each view file of
+release 1.1's clean build (commit b11ca5c) with the same file of release
+1.2's main build (commit a4128a6), and revision B with revision A. The
+instances are counted in the netlists, which have no fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - view
+     - level
+     - change and reason
+   * - GDS
+     - top, revision A
+     - New layout, with 18,214 instances (17,704 in release 1.1). 440 of
+       them are the spares and their ties, 777 are antenna diodes (699),
+       and the tree and repair cells of the new layout account for the
+       rest, 8 fewer than before. The GDS has the same 228 structures,
+       and the tiles inside are unchanged.
+   * - GDS
+     - top, revision B
+     - Revision A's layout with the ECO's wiring on Metal2 to Metal4 for the
+       29 nets that it touched, with the same 228 structures.
+   * - GDS
+     - tile
+     - Unchanged apart from the date stamps of the library and its
+       structures.
+   * - LEF
+     - top, revision A
+     - Unchanged apart from the gate areas of four scan inputs, whose port
+       buffers the new layout's repair sized differently: ``scan_in[1]``
+       and ``scan_in[2]`` 0.1807 um2 (0.2132), ``scan_in[3]`` 0.2132 um2
+       (0.3146) and ``scan_in[5]`` 0.1807 um2 (0.3146, an ``sg13g2_buf_4``
+       where there is now an ``sg13g2_buf_1``).
+   * - LEF
+     - top, revision B
+     - The same as revision A apart from the first line, which names the
+       database that it was written from.
+   * - LEF
+     - tile
+     - Unchanged.
+   * - Liberty
+     - top, revision A
+     - Every arc and pin capacitance is read from the new layout. The
+       ``core_clk`` tree reaches 3,060 registers of the top (3,040), the 20
+       spare flip-flops included, and its clock-tree arcs move by at most
+       26 ps (tables below). 259 of the 450 pin capacitances of the slow
+       view change by more than 1%, most of them on ``code_data`` and
+       ``code_index``. The views give them to 0.1 fF, so a 1 fF pin
+       counts as changed with one step.
+   * - Liberty
+     - top, revision B
+     - No pin capacitance changes. Every arc lies within 1.5 ps of revision
+       A's except those of ``scan_in[7]`` (below).
+   * - Liberty
+     - tile
+     - Unchanged.
+   * - netlist
+     - top, revision A
+     - New layout, as the GDS.
+   * - netlist
+     - top, revision B
+     - The same 18,214 instances, by name and type, as revision A. 13 of
+       them connect differently: the 11 spares of the patch and the two
+       moved load pins, ``u_pkt_decoder/_234_/A`` and
+       ``u_refresh_ctrl/_537_/A``.
+   * - netlist
+     - tile
+     - Unchanged.
+   * - SPEF
+     - top, revision A
+     - Extracted from the new layout, 18,065 nets (17,933).
+   * - SPEF
+     - top, revision B
+     - Extracted from revision B's routed database, 18,075 nets.
+   * - SPEF
+     - tile
+     - Unchanged apart from the ``*DATE`` line.
+   * - SDC
+     - top, both revisions
+     - The same constraints. Only the reference register of the
+       ``core_clk`` budgets differs, since each budget is written against
+       the register whose insertion lies nearest the mean:
+       ``u_taper_table/col_pick[5]$_DFF_PN0_/CLK`` in revision A and
+       ``u_taper_table/col_pick[0]$_DFF_PN0_/CLK`` in revision B, where
+       release 1.1 had ``g_lane[0].u_row_seed/g_beam[0].value[7]$_DFFE_PN0P_/CLK``.
+       ``fabric_clk`` keeps ``u_fabric_reset_sync/meta_n$_DFF_P_/CLK``.
+   * - SDC
+     - tile
+     - Unchanged.
+
+The Liberty clock tree path (the earliest minimum arc to the latest maximum
+arc, over rise and fall) in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - clock
+     - corner
+     - release 1.1
+     - revision A
+     - revision B
+   * - ``core_clk``
+     - slow
+     - 2.150 to 3.465
+     - 2.151 to 3.491
+     - 2.151 to 3.492
+   * - ``core_clk``
+     - typical
+     - 1.380 to 2.243
+     - 1.377 to 2.217
+     - 1.377 to 2.217
+   * - ``core_clk``
+     - fast
+     - 0.934 to 1.509
+     - 0.930 to 1.503
+     - 0.930 to 1.503
+   * - ``fabric_clk``
+     - slow
+     - 0.972 to 1.191
+     - 0.973 to 1.188
+     - 0.973 to 1.188
+   * - ``fabric_clk``
+     - typical
+     - 0.611 to 0.753
+     - 0.612 to 0.748
+     - 0.612 to 0.748
+   * - ``fabric_clk``
+     - fast
+     - 0.394 to 0.491
+     - 0.396 to 0.487
+     - 0.396 to 0.487
+
+For example, the rising maximum arc of ``core_clk`` at the typical corner is
+2.118 ns in revision A and 2.119 ns in revision B, where release 1.1 gave
+2.095 ns. A few port arcs at the slow corner, read as in section Port
+budgets (worse of rise and fall, in ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 17 17 18
+
+   * - port
+     - arc
+     - release 1.1
+     - revision A
+     - revision B
+   * - ``refresh_strobe``
+     - setup / hold
+     - -2.214 / 2.383
+     - -2.124 / 2.296
+     - -2.125 / 2.298
+   * - ``pkt_data[0]``
+     - setup / hold
+     - -0.210 / 0.557
+     - -0.220 / 0.552
+     - -0.220 / 0.552
+   * - ``pkt_valid``
+     - setup / hold
+     - 3.076 / -0.444
+     - 2.912 / -0.400
+     - 2.912 / -0.400
+   * - ``scan_in[7]``
+     - setup / hold
+     - 0.532 / -0.292
+     - 0.528 / -0.290
+     - 0.370 / -0.159
+   * - ``code_data[0]``
+     - clock-to-output, 20 fF
+     - 3.554
+     - 3.574
+     - 3.574
+   * - ``code_valid``
+     - clock-to-output, 20 fF
+     - 3.680
+     - 3.589
+     - 3.589
+   * - ``pkt_ready``
+     - clock-to-output, 30 fF
+     - 2.232
+     - 2.407
+     - 2.407
+
+The ``scan_in[7]`` arcs of revision B are up to 158 ps earlier than revision
+A's at the slow corner (91 ps typical, 46 ps fast). In revision A the net
+from its port buffer couples 46.7 fF to ``fabric_rst_synced_n`` at the slow
+corner. That net gained a load in the patch and was routed again, and in
+revision B the coupling is gone, so the net reads 127.3 fF instead of
+155.3 fF.
+
+The largest pin capacitance of each port group at the slow corner, where it
+changed by more than 1% (revision B has the same figures as revision A):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ports
+     - release 1.1
+     - revision A
+   * - ``code_data``
+     - 8.7 fF (``code_data[162]``)
+     - 9.7 fF (``code_data[164]``)
+   * - ``code_index``
+     - 3.1 fF (``code_index[2]``)
+     - 5.8 fF (``code_index[4]``)
+   * - ``pkt_data``
+     - 5.8 fF (``pkt_data[61]``)
+     - 5.1 fF (``pkt_data[61]``)
+   * - ``scan_in``
+     - 6.0 fF (``scan_in[3]``)
+     - 4.7 fF (``scan_in[3]``)
+   * - ``scan_out``
+     - 1.4 fF (``scan_out[4]``)
+     - 1.5 fF (``scan_out[1]``)
+   * - ``fabric_clk``
+     - 88.0 fF
+     - 91.0 fF
+   * - ``code_valid``
+     - 1.1 fF
+     - 1.7 fF
+   * - ``pkt_valid``
+     - 4.2 fF
+     - 4.1 fF
+   * - ``pkt_ready``
+     - 3.4 fF
+     - 3.5 fF
+   * - ``refresh_strobe``
+     - 4.8 fF
+     - 4.7 fF
+   * - ``core_rst_n``
+     - 3.3 fF
+     - 3.4 fF
+   * - ``test_mode``
+     - 3.3 fF
+     - 3.2 fF
+
+``core_clk`` (18.6 fF), ``fabric_rst_n`` and ``scan_en`` changed by less
+than 1%.
+
+
+Changes in release 1.1
+----------------------
 
 The tile's layout is that of release 1.0, and its GDS, netlist and SPEF are
 the same files apart from their date stamps. The top has a new layout, made
@@ -821,8 +1174,9 @@ build with the same file of release 1.1.
 Open items
 ----------
 
-The items below stand open in release 1.1, each with its figure. None of
-them changes the ports or the views.
+The items below stand open in release 1.2, each with its figure. None of
+them changes the ports or the views, and revision B keeps revision A's
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -836,7 +1190,8 @@ them changes the ports or the views.
        2,800,000 um2
      - the slot for the block must take the larger outline
    * - top utilization
-     - 43.3% after routing (36.4% placed) against 52%, which the SRAM
+     - 43.9% after routing with the spares (36.4% placed) against 52%,
+       which the SRAM
        block's size and the tracks of the spine and the south strip keep out
        of reach within the goal
      - none
@@ -844,12 +1199,16 @@ them changes the ports or the views.
 The utilization is the floorplan check's, the top's own cells over the core
 less the tile and SRAM outlines. The routed figure is the check's on the
 final database, and it agrees with the ``utilization`` line of
-``build/top/reports/6_final.rpt``. The placed figure is that of
-``build/top/reports/3_place.rpt``, the same as in release 1.0.
+``build/top/reports/6_final.rpt`` in release 1.2's main build (commit
+a4128a6). The placed figure is that of ``build/top/reports/3_place.rpt``,
+the same as in releases 1.0 and 1.1, because the spares go in after
+placement.
 
-Timing, design rules and antennas pass in the top's own run, the nets into
-the tile inputs now included in the antenna check, and flat timing across
-both levels passes in both modes at the slow and fast corners.
+In release 1.1's sign-off, timing, design rules and antennas pass in the
+top's own run, the nets into the tile inputs included in the antenna check,
+and flat timing across both levels passes in both modes at the slow and
+fast corners. The sign-off runs of release 1.2's two revisions are not
+quoted on this page.
 
 
 Host
@@ -869,3 +1228,6 @@ which the interface specification gives in full:
   last frame whose refresh it saw start, and after a core reset it resends
   the whole setup, with the table writes for every entry that it cannot be
   sure was written (section Resets).
+* In revision B the host can cancel the commit of the frame that the last
+  ARM closed by sending ABORT right behind that ARM. ABORT clears ``armed``
+  only, so the frame's table writes stay in the tables (section Revision B).
