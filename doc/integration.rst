@@ -723,21 +723,22 @@ at equal counts of cells along its length:
 Every input of a spare gate is tied low, at most eight inputs to a tie cell,
 and every output is left open. The gates are ``dont_touch``, so no repair
 step of the flow sizes, moves or removes them. The flip-flop has D tied low,
-its reset tied high and SCE on the nearest scan enable. It is left free,
-because the clock tree and the hold repair must reach it, so it is clocked by
-``core_clk`` and sits in a core scan chain. Chains 4 to 6 hold 8, 6 and 6
-spare flip-flops and 1,020 flip-flops each (``build/top/scan_chains.tsv``
-of release 1.2's main build at commit a4128a6). The spares take 4,246 um2,
+its reset tied high and SCE on the nearest scan enable. It is left free of
+``dont_touch``, because the clock tree and the hold repair must reach it.
+It is clocked by ``core_clk`` and sits in a core scan chain. Chains 4 to 6
+hold 8, 6 and 6 spare flip-flops and 1,020 flip-flops each
+(``build/top/scan_chains.tsv`` of release 1.2's main build at commit
+a4128a6). The spares take 4,246 um2,
 which raises the top's routed utilization from 43.3% to 43.9%. The netlist
 names each spare after its cluster, for example
 ``spare_decoder_0_nand2_1_0``.
 
 A later change uses the spares through a metal-only ECO of the routed top,
 as revision B does (see the run record Revision B, metal-only ECO of the
-top). The patch logic is mapped onto the spare types, and each gate takes the
-nearest free spare, so that the patch stays beside the logic that it changes. The
-inputs of those spares leave their ties, and the moved load pins leave their
-old nets. Only the nets whose pins changed are routed, in a session where
+top). The patch logic is mapped onto the spare types, and each gate takes
+the nearest free spare, so that the patch stays beside the logic that it
+changes. The inputs of those spares leave their ties, and the moved load
+pins leave their old nets. Only the nets whose pins changed are routed, in a session where
 every other net is held, and the result is judged by the sign-off's
 ``frozen`` check against the routed database that it was made from. Revision
 B used 11 spares, 8 of them from the decoder's cluster and 3 from two
