@@ -26,10 +26,10 @@ release 1.1.
 Where the text names no newer run, the figures in the sections that follow
 still come from release 1.1's build, the clean ``make signoff`` of commit
 b11ca5c, which rebuilds the tile's layout of release 1.0 and the top's
-layout of commit 2e14852 exactly, and ``make views`` on that build. Release 1.2's views print their
-own figures into ``build/views/bsc_top/views.txt`` and
-``build/views/bsc_top_revb/views.txt``, the Liberty files give the arcs and
-pin capacitances, and the abstract gives single pins inside a group.
+layout of commit 2e14852 exactly, and ``make views`` on that build. Release
+1.2's views print their own figures into ``build/views/bsc_top/views.txt``
+and ``build/views/bsc_top_revb/views.txt``, the Liberty files give the arcs
+and pin capacitances, and the abstract gives single pins inside a group.
 
 
 Outline and pins
@@ -738,11 +738,11 @@ as revision B does (see the run record Revision B, metal-only ECO of the
 top). The patch logic is mapped onto the spare types, and each gate takes
 the nearest free spare, so that the patch stays beside the logic that it
 changes. The inputs of those spares leave their ties, and the moved load
-pins leave their old nets. Only the nets whose pins changed are routed, in a session where
-every other net is held, and the result is judged by the sign-off's
-``frozen`` check against the routed database that it was made from. Revision
-B used 11 spares, 8 of them from the decoder's cluster and 3 from two
-clusters of the south strip, and leaves 309 unused.
+pins leave their old nets. Only the nets whose pins changed are routed, in
+a session where every other net is held, and the result is judged by the
+sign-off's ``frozen`` check against the routed database that it was made
+from. Revision B used 11 spares, 8 of them from the decoder's cluster and 3
+from two clusters of the south strip, and leaves 309 unused.
 
 The tile has no spares, so a change inside a tile needs a new tile layout.
 Release 1.1's masks have no spares either and cannot take revision B.
