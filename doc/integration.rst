@@ -1192,10 +1192,17 @@ outline.
      - the slot for the block must take the larger outline
    * - top utilization
      - 43.9% after routing with the spares (36.4% placed) against 52%,
-       which the SRAM
-       block's size and the tracks of the spine and the south strip keep out
-       of reach within the goal
+       which the SRAM block's size and the tracks of the spine and the south
+       strip keep out of reach within the goal
      - none
+   * - spread of the late ``core_clk`` arrival at the slow corner, flat
+     - 0.548 ns in revision A and 0.550 ns in revision B against the
+       budget of 0.52 ns (0.418 ns in release 1.1). The decoder's beam-0
+       clock gate drives a longer wire to the root of its tree, because the
+       spares stage moved that buffer while it made room for the decoder's
+       cluster.
+     - none on timing, which passes flat and at each level, but a chip that
+       budgets the block's clock spread must allow 0.55 ns
 
 The utilization is the floorplan check's, the top's own cells over the core
 less the tile and SRAM outlines. The routed figure is the check's on the
@@ -1205,11 +1212,12 @@ a4128a6). The placed figure is that of ``build/top/reports/3_place.rpt``,
 the same as in releases 1.0 and 1.1, because the spares go in after
 placement.
 
-In release 1.1's sign-off, timing, design rules and antennas pass in the
-top's own run, the nets into the tile inputs included in the antenna check,
-and flat timing across both levels passes in both modes at the slow and
-fast corners. The sign-off runs of release 1.2's two revisions are not
-quoted on this page.
+In the whole sign-off runs of both revisions of release 1.2 (``--record``,
+commit b5decd1) timing, design rules, antennas, DRC and LVS pass, and each
+run is open on the die-area goal alone. Setup is +0.238 ns at the slow
+corner and hold +0.031 ns at the fast corner in both. Flat timing across
+both levels passes setup and hold in both modes at the slow and fast
+corners, with the spread above listed as pending.
 
 
 Host
