@@ -272,6 +272,42 @@ estimates until those views come from the routed tile.
      - not run
      - 0
      - unchanged
+   * - :doc:`top_spares`, first top with spares (revision A trial)
+     - e325d6f
+     - whole sign-off with ``--record`` (not kept): SIGNOFF FAIL on ``electrical``, one pin at 300.1 fF against 300; DRC and LVS pass
+     - +0.123
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - die 2,901,471
+   * - :doc:`revb_eco`, metal-only ECO trials on the first top with spares
+     - 655df78
+     - final stage of revision B: through the patch -2.456, +0.019, +0.103 and +0.439 ns as the mapping changed
+     - +0.290
+     - 0
+     - +0.036
+     - not run
+     - not run
+     - unchanged
+   * - :doc:`top_spares`, top revision A of release 1.2
+     - b5decd1
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open
+     - +0.238
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - die 2,901,471
+   * - :doc:`revb_eco`, top revision B of release 1.2
+     - b5decd1
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 31 passed, frozen included (0 cells added, moved or resized, 29 nets rerouted), die-area goal open
+     - +0.238
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - unchanged
 
 The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
 empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts

@@ -11,58 +11,68 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-Release 1.1 is the design of commit b11ca5c. One `make signoff` of that
-commit, in a fresh clone with `build/` empty, rebuilt both levels from RTL
-to GDS and hand-off views, ran the `signoff` command on each level and ran
-the project's own checks, with 0 of 7 steps failed, in 1 h 38 min at 8
-threads ([excerpt](runs/excerpts/make_signoff.txt)). Later commits change only the
-documents and run records.
+Release 1.2 is the design of commit b5decd1. Its top comes in two
+revisions with the same pins, outline and supplies: revision A is release
+1.1's design laid out again with 320 spare cells, and revision B adds the
+ABORT command (opcode 6) to revision A's routed top as a metal-only ECO
+wired from those spares. One `make signoff` of that commit, in a fresh
+clone with `build/` empty, rebuilt the tile, both top revisions and their
+hand-off views, ran the `signoff` command on each and ran the project's
+own checks ([excerpt](runs/excerpts/make_signoff.txt)). Later commits
+change only the documents and run records.
 
 The design is **not signed off**. The tile is: `signoff run --release` of
-`bsc_tile` gives SIGNOFF PASS with 29 checks
-([tile release excerpt](runs/excerpts/tile_release.txt)). The top passes
-31 checks, among them timing in every mode and corner, design rules,
-antennas (now with the tile's pins), DRC, LVS, IR drop, the bench on the
-final netlists and the mutants, and misses one goal, the die area. Its
-whole run therefore reads SIGNOFF OPEN
-([top sign-off excerpt](runs/excerpts/top_signoff.txt)), and
-`signoff run --release`, which admits no open item, reads SIGNOFF FAIL
-on that goal alone ([top release excerpt](runs/excerpts/top_release.txt)). The open items are:
+`bsc_tile` gives SIGNOFF PASS ([tile release excerpt](runs/excerpts/tile_release.txt)).
+Each top revision passes every check but one goal, the die area, so its
+whole run reads SIGNOFF OPEN and `--release` reads SIGNOFF FAIL on that
+goal alone ([revision A](runs/excerpts/top_signoff.txt),
+[revision B](runs/excerpts/revb_signoff.txt),
+[release runs](runs/excerpts/top_release.txt)). Revision B's run includes
+the `frozen` check against revision A's routed database: no cell added,
+moved, resized or removed, 29 nets rerouted, which are exactly the nets
+whose pins the ECO changed, none of them a clock net. The open items are:
 
 | item | measured | target | cause |
 |---|---|---|---|
 | top die area | 2,901,471 um2 (2,693.28 x 1,077.30 um) | at most 2,800,000 um2 | two outlines within the goal overflowed at placement (10,806 and 5,691 edges); the spine and the south strip need about 210 um and 145 um beside the fixed SRAM block, and the area-recovery budget shows no lever that closes it ([outline record](runs/top_outline.rst)) |
-| top utilization | 43.3% routed, 36.4% placed | 52% (41.6% placed) | the same outline |
+| top utilization | 43.9% routed with the spares, 36.4% placed | 52% (41.6% placed) | the same outline |
+| flat `core_clk` spread, slow corner | 0.548 ns (revision A), 0.550 ns (revision B) | at most 0.52 ns | the spares stage moved the root buffer of the decoder's beam-0 gated tree while it made room for the decoder's cluster (23 fF on the gate's output, 9 fF in release 1.1); the fix, locking every other cell while the spares are legalized, needs a new layout and was not run ([spares record](runs/top_spares.rst)) |
 
-### Changes since release 1.0
+### Changes since release 1.1
 
-- Hand-off views: both LEF abstracts carry antenna figures on every signal
-  pin, both levels' Liberty has `VDD` and `VSS` as `pg_pin` groups with a
-  `voltage_map`, and the top's typical view has correct `core_clk`
-  clock-tree arcs (the maximum had left out the tile's internal latency).
-  `make tile-views` and `make views` check every Liberty view against the
-  layout's own clock arrivals, the SDC's ports and the supplies.
-- `test_mode` has a port buffer (3.3 fF at the pin, 283 fF before).
-- The top meets its slew and capacitance limits on global-route
-  parasitics, in rounds of repair, with wire RC fitted to the extraction.
-  The routed ECO rounds changed 5 cells, against 109 nets repaired in
-  release 1.0, and setup at sign-off is +0.126 ns (+0.068 ns before). The
-  top puts antenna diodes only where its repair needs them (699, of them
-  332 at tile pins, against 1,859 and 1,490). Causes, the trials that were
-  dropped and the figures are in the [global route record](runs/top_global_route.rst).
-- Records: the area-recovery budget in the [outline record](runs/top_outline.rst),
-  the specification and the review table, and the fill and DRC decks left
-  to the chip in the [integration notes](doc/integration.rst).
+- Spare cells in the top: 20 clusters of 16 (inverters, NAND2, NOR2, AND2,
+  OR2, AOI21, OAI21, MUX2, XOR2, two buffers, a delay cell and a scan
+  flip-flop), 320 cells and 4,246 um2, 1.98% of the routed cells, placed by
+  region from a query of the floorplan, with a cluster in the decoder's box
+  and one at the refresh control. The flip-flops sit in the core chains;
+  the gates go in after the clock tree and are `dont_touch`. The tile has
+  none ([spares record](runs/top_spares.rst)).
+- Revision B: ABORT clears `armed`, so the host can cancel the commit of
+  the frame that the last ARM closed without a reset
+  ([interface](doc/interface.rst), section Revision B). Its RTL, model and
+  bench are patches in `eco/revision_b`, and its layout is made by a
+  scripted ECO: a logic patch found by simulation matching of the two
+  netlists (9 gates, 2 moved pins), mapped onto 11 spares, and routed on
+  Metal2 to Metal4 with every other net held as special wiring
+  ([ECO record](runs/revb_eco.rst), [held route record](runs/top_eco_route.rst)).
+- Two fanout faults that the spares exposed are fixed in the flow: tree
+  buffers over 8 loads are cloned, and the routed ECO splits nets that the
+  route stage's diodes took over 8 loads. The ECO's extraction keeps 2%
+  of capacitance margin at the slow corner.
+- The routed ECO changed 29 cells (5 in release 1.1), 16 of them buffers
+  for nets that diodes had taken over the fanout limit.
 
-Release 1.0 is still built from its own commit: check out e5e648d and run
-`make signoff` there. Its figures stay in the [runs table](runs/runs.rst).
+Releases 1.1 and 1.0 are still built from their own commits: check out
+b11ca5c or e5e648d and run `make signoff` there. Their figures stay in the
+[runs table](runs/runs.rst).
 
 ## Targets
 
-Every figure comes from the clean `make signoff` of commit b11ca5c or from
-the two release runs on its build, unless the row names another run. The
+Every figure comes from the clean `make signoff` of commit b5decd1 or from
+the release runs on its build, unless the row names another run. The
 [runs table](runs/runs.rst) lists them. "Sign-off" is the whole
-`signoff run` of that level inside `make signoff`.
+`signoff run` of that level inside `make signoff`; revision A and B are the
+top's two revisions.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -76,60 +86,67 @@ the two release runs on its build, unless the row names another run. The
 | tile die area | at most 190,000 um2 | 189,565 um2 (759.84 x 249.48 um) | tile sign-off |
 | tile power, sustained workload | stated | 11.28 mW (typical corner) | tile sign-off |
 | tile layers | Metal1-4 signals, grid on Metal5 | met | tile sign-off, floorplan check |
-| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | tile bit-slice report on the routed tile ([excerpt](runs/excerpts/tile_bitslice.txt)) |
+| bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers), tile unchanged since release 1.0 | tile bit-slice report on the routed tile ([excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN, 31 passed, die-area goal open; `--release`: SIGNOFF FAIL on that goal | top sign-off and top release run |
-| top setup, slow corner, 5% OCV | slack >= 0 | +0.126 ns | top sign-off |
-| top hold, every mode and corner | slack >= 0 | +0.032 ns (fast) | top sign-off |
-| top slew and capacitance limits | none over | none over, every corner | top sign-off |
-| top slew and capacitance on global-route parasitics | none over before detailed routing | none over at the slow corner, after two rounds | top global route stage ([record](runs/top_global_route.rst)) |
-| top routed ECO | about ten cells, almost no buffers | 5 cells: 2 fanout buffers, 1 hold buffer, 2 drivers sized | top ECO rounds |
-| top antennas, tile pins included | none | 0 | top sign-off |
+| top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed; die-area goal open in both; `--release`: SIGNOFF FAIL on that goal | top sign-off of each revision and its release run |
+| top setup, slow corner, 5% OCV | slack >= 0 | A +0.238 ns, B +0.238 ns (+0.428 ns through the patch) | top sign-off; revision B's final stage |
+| top hold, every mode and corner | slack >= 0 | A +0.031 ns, B +0.031 ns (fast) | top sign-off |
+| top slew, capacitance and fanout limits | none over | none over, every corner, both revisions | top sign-off |
+| top slew and capacitance on global-route parasitics | none over before detailed routing | none over at the slow corner, after three rounds | top global route stage ([record](runs/top_global_route.rst)) |
+| top routed ECO | about ten cells | 29 cells: 16 fanout buffers for nets over 8 loads with their diodes, 8 hold buffers, 3 drivers sized, 1 slew buffer, 1 by the resizer (missed) | top ECO rounds ([spares record](runs/top_spares.rst)) |
+| top antennas, tile pins included | none | 0, both revisions | top sign-off |
 | top global-route overflow | 0 | 0 | top global route stage |
-| top router violations | 0 | 0 | top route and both ECO rounds |
-| top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass | top sign-off |
-| top static IR drop | at most 2% (of 3%) | 0.249% | top sign-off |
-| block static IR drop, tile and top added | at most 3% | 0.342% | own check |
-| top power, sustained workload | stated | 91.39 mW for the whole block, tiles and SRAMs included (typical corner) | top sign-off |
+| top router violations | 0 | 0 | top route, both ECO rounds and revision B's ECO route |
+| top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass, both revisions | top sign-off |
+| top static IR drop | at most 2% (of 3%) | 0.288%, both revisions | top sign-off |
+| top power, sustained workload | stated | 91.47 mW for the whole block, tiles and SRAMs included (typical corner), both revisions | top sign-off |
 | top die area | at most 2,800,000 um2 | 2,901,471 um2 (open) | top sign-off |
+| spares in the top | about 2% of the cells, every region | 320 (1.98% of 16,143), in all six regions, counted on the routed database | final stage of revision A |
+| revision B, cells added, moved, resized | 0 | 0, 0, 0 (and none removed) | revision B sign-off, `frozen` |
+| revision B, nets rerouted | the nets whose pins change, no clock net | 29, the ECO's 29 touched nets, no clock net | revision B sign-off, `frozen`; ECO route check |
+| revision B, layers changed | listed | wires on Metal2 to Metal4 with Via1 to Via3; Via4 to TopMetal2 frozen and unchanged | revision B sign-off, `frozen`; ECO route settings |
+| revision B bench on revision B, on revision A | passes, fails | 12 of 12 runs pass; the three ABORT tests fail on revision A's RTL | revision B sign-off, bench; `tests/cases/revb_bench_on_revision_a.sh` |
+| revision A bench, unchanged | passes | 12 of 12 runs | revision A sign-off, bench |
 | outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | floorplan check, final |
-| top utilization | 52% | 43.3% routed, 36.4% placed (open) | floorplan check, final and placed |
+| top utilization | 52% | 43.9% routed, 36.4% placed (open) | floorplan check, final and placed |
 | channels between tiles | at most 30 um | 18.90 um | floorplan check, final |
 | pin edges | packets west, codes east, test south | met | floorplan check, final |
 | first code after strobe | at most 14 cycles | 12 | top sign-off, bench |
 | refresh | at most 280 cycles | 267 | top sign-off, bench |
-| every code at its fixed cycle, all four tiles, final netlists | pass | pass, 12 bench runs on the final netlists | top sign-off, gate simulation |
-| mutants, top bench | 26 of 30, 70% of control | 30 of 30, 100% | top sign-off |
-| coverage | 90% lines and branches | 100%, 100% | top sign-off |
-| flat timing, both levels linked | slack >= 0 | setup +0.126 ns, hold +0.031 ns, both modes | own check |
-| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.418 ns, -0.018 ns (slow) | own check |
-| flat latest clock arrival | at most 4.0 ns | 3.461 ns (slow) | own check |
-| scan shift, every chain, final netlists | pass | pass (8 top chains, 6,688 flip-flops; tile chain, 778) | own check |
+| every code at its fixed cycle, all four tiles, final netlists | pass | pass, 12 bench runs on the final netlists, both revisions | top sign-off, gate simulation |
+| mutants, top bench | 26 of 30, 70% of control | 30 of 30 and 20 of 20, both revisions | top sign-off |
+| coverage | 90% lines and branches | 100%, 100%, both revisions | top sign-off |
+| flat timing, both levels linked | slack >= 0 | pass, both modes and corners, both revisions | own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.548 ns (open, revision A; 0.550 ns revision B), -0.013 ns (slow) | own check |
+| flat latest clock arrival | at most 4.0 ns | 3.576 ns (slow) | own check |
+| scan shift, every chain, final netlists | pass | pass, both revisions (8 top chains, the core chains with 20 spare flip-flops) | own check |
 | no unknown control output after reset | pass | pass | own check (xcheck) |
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
-| Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each level | `make tile-views`, `make views` |
-| landing check time | about 20 minutes | 7 min 14 s on a clean clone, beside a sign-off run | commit f0170b6, `.ci/run` |
+| Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
+| landing check time | about 20 minutes | measured below | `.ci/run` |
 
 ## What is closed
 
 - The specification, the interface and the review table; the RTL of both
   levels at full size; the reference model and the self-checking benches
-  of both levels, with mutants and coverage above their bars.
+  of both levels, with mutants and coverage above their bars; revision B's
+  RTL, model and bench as patches, its bench failing on revision A.
 - `bsc_tile` at 58% from RTL to GDS and views, signed off by the `signoff`
   command with `--release`, on its own bench.
-- `bsc_top` from RTL to GDS on the outline derived from its measured needs,
-  with no router, antenna or design-rule violations, and timing met in
-  every mode and corner by the top's run and by flat timing across both
-  levels (run records [outline](runs/top_outline.rst),
+- `bsc_top` revision A from RTL to GDS with spares in every region, and
+  revision B from it by a metal-only ECO judged by `frozen`, both with no
+  router, antenna or design-rule violations, and timing met in every mode
+  and corner by the top's runs and by flat timing across both levels (run
+  records [outline](runs/top_outline.rst),
   [clock tree and flat timing](runs/top_clock_tree.rst),
   [antennas and design rules](runs/top_design_rules.rst),
-  [design rules at global route](runs/top_global_route.rst)).
+  [design rules at global route](runs/top_global_route.rst),
+  [spares](runs/top_spares.rst), [revision B's ECO](runs/revb_eco.rst)).
 - Requirements 2 and 3 on the final layout: every code at its fixed cycle
   on the final netlists, and the bit-sliced registers on their sites.
-- Hand-off views of both levels by `make views`, with antenna figures,
+- Hand-off views of the tile and both top revisions, with antenna figures,
   supply pins and clock-tree arcs checked against the layout, listed with
   what each rests on in the [integration notes](doc/integration.rst).
-- The landing check at 7 to 9 minutes.
 
 ## What is open
 
@@ -139,6 +156,11 @@ the two release runs on its build, unless the row names another run. The
   the spine and the south strip the tracks that they need beside the SRAM
   block. The area-recovery budget in the [outline record](runs/top_outline.rst),
   computed and reviewed but not run, shows no lever that closes either item.
+- The flat `core_clk` spread at the slow corner, 28 ps over its budget,
+  caused by the spares stage's legalization; its fix needs a new layout.
+- The routed ECO of revision A took 29 cells where about ten were aimed
+  at; the nets that the route stage's diodes take over 8 loads need a
+  fanout margin before detailed routing, which was not run.
 
 ## RTL freeze
 
@@ -150,7 +172,7 @@ the measured routed cell areas and the utilization targets give are:
 | level | routed cell area | at its target | outline |
 |---|---|---|---|
 | tile | 105,228 um2 | 181,400 um2 of core at 58%, 750 x 242 um on 64 rows | 759.84 x 249.48 um built (58.2%) |
-| top | 400,220 um2 own cells | 2,728,500 um2 of core at 52% beside the tile and SRAM outlines, about 2,640 x 1,055 um of die | 2,693.28 x 1,077.30 um built (2.5:1, 43.3% in release 1.1) |
+| top | 400,220 um2 own cells | 2,728,500 um2 of core at 52% beside the tile and SRAM outlines, about 2,640 x 1,055 um of die | 2,693.28 x 1,077.30 um built (2.5:1, 43.9% in release 1.2 with the spares) |
 
 The top at 52% did not route: the spine and the south strip need more
 tracks than that outline leaves beside the SRAM block, and the built
@@ -173,16 +195,20 @@ Liberty written from the placed tile (`make tile-abstract`), whose timing is
 an estimate (ideal clock, placement wires), so that the landing check need
 not route the tile. Other targets: `make tile-final` (tile to GDS and its
 views for the top), `make tile-signoff` (whole sign-off of the tile),
-`make top-gds` (top to GDS, through two ECO rounds on the routed database),
-`make views` (the hand-off views of both levels, listed in the integration
-notes), `make revb-function` (revision B's RTL and bench, patched in
-`build/revb/src`, under the same function checks), `make top-signoff`, `make own-checks` (the project's own scripts)
-and `make signoff`, which runs all of them.
+`make top-gds` (top revision A to GDS, through two ECO rounds on the
+routed database), `make views` (the hand-off views of the tile and of
+revision A, listed in the integration notes), `make revb-function`
+(revision B's RTL and bench, patched in `build/revb/src`, under the same
+function checks), `make revb-gds` (revision B by the metal-only ECO on
+revision A's routed top, to GDS), `make views-revb`, `make top-signoff`,
+`make revb-signoff`, `make own-checks` (the project's own scripts) and
+`make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files. On a clean clone `make signoff` takes about an hour and a
-half at 8 threads. The release runs are `signoff run signoff/bsc_tile.toml
---release` and the same for `bsc_top`, each with an `--out` folder of its
-own, after `make signoff`.
+committed files. On a clean clone `make signoff` takes between two and
+three hours at 8 threads. The release runs are `signoff run
+signoff/bsc_tile.toml --release` and the same for `bsc_top` and
+`bsc_top_revb`, each with an `--out` folder of its own, after `make
+signoff`.
 
 ## Documents
 
