@@ -141,8 +141,12 @@ proc check_layers {name signal_top supply_layers settings} {
         }
     }
     # The flow's own routing layer settings
+    # The route of a metal-only ECO stays below Metal5 on purpose, so that
+    # Via4 and the layers above keep the routed database's masks, and it is
+    # no stage of the layout flow.
     set routing {}
     foreach path [glob -nocomplain $settings] {
+        if {[file tail $path] eq "eco_route.tcl"} continue
         set file [open $path]
         foreach line [split [read $file] \n] {
             if {[regexp {set_routing_layers\s+.*-signal\s+(\S+)-(\S+)} $line -> low top]} {
