@@ -82,7 +82,8 @@ own-checks-cases:
 	@failed=0; \
 	for case in "tests/cases/xcheck_lost_reset.sh" "tests/cases/scan_skip_flop.py" \
 		"tests/cases/tile_bench_lost_reset.sh" "tests/cases/revb_bench_on_revision_a.sh" \
-		"tests/cases/flat_timing_placed_top.sh" "tests/cases/views_max_below_min.sh" \
+		"tests/cases/flat_timing_placed_top.sh" "tests/cases/flat_timing_stale_pending.sh" \
+		"tests/cases/views_max_below_min.sh" \
 		"tests/cases/lef_antenna_undriven_output.sh" "tests/cases/eco_route_moved_wire.sh" \
 		"$(PYTHON_EXE) tests/cases/eco_logic_window_mismatch.py" \
 		"$(PYTHON_EXE) flow/checks/ir_sum.py --top tests/cases/ir_sum_no_figure.json" \

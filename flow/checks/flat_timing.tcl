@@ -7,8 +7,12 @@ set failures 0
 # lists the key, and fails when it is listed but meets its target, since
 # its row must then go.
 set pending {}
-if {[file exists signoff/pending]} {
-    set file [open signoff/pending]
+set pending_file signoff/pending
+if {[info exists ::env(FLAT_PENDING)]} {
+    set pending_file $::env(FLAT_PENDING)
+}
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
     foreach line [split [read $file] \n] {
         if {[regexp {^\s*([A-Za-z_]+\.[A-Za-z_]+)\s} $line -> key]} {
             lappend pending $key

@@ -14,7 +14,8 @@ for corner in slow fast; do
     CASE_CORNER=$corner CASE_FOLDER=$folder openroad -threads 3 -no_init -no_splash -exit \
         tests/cases/flat_timing_placed_top.tcl > $folder/write_$corner.log 2>&1 ||
         { tail -n 20 $folder/write_$corner.log; exit 2; }
-    FLAT_MODE=func FLAT_CORNER=$corner FLAT_TOP_NETLIST=$folder/3_place.v \
+    # No pending rows, so that every budget is judged as it stands
+    FLAT_PENDING=/dev/null FLAT_MODE=func FLAT_CORNER=$corner FLAT_TOP_NETLIST=$folder/3_place.v \
         FLAT_TOP_SPEF=$folder/3_place_$corner.spef \
         timeout 3600 sta -threads 3 -no_init -no_splash -exit flow/checks/flat_timing.tcl \
         > $folder/flat_func_$corner.log 2>&1 || status=1

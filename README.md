@@ -11,7 +11,7 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-Release 1.2 is the design of commit b5decd1. Its top comes in two
+Release 1.2 is the design of commit 48dbd69. Its top comes in two
 revisions with the same pins, outline and supplies: revision A is release
 1.1's design laid out again with 320 spare cells, and revision B adds the
 ABORT command (opcode 6) to revision A's routed top as a metal-only ECO
@@ -68,7 +68,7 @@ b11ca5c or e5e648d and run `make signoff` there. Their figures stay in the
 
 ## Targets
 
-Every figure comes from the clean `make signoff` of commit b5decd1 or from
+Every figure comes from the clean `make signoff` of commit 48dbd69 or from
 the release runs on its build, unless the row names another run. The
 [runs table](runs/runs.rst) lists them. "Sign-off" is the whole
 `signoff run` of that level inside `make signoff`; revision A and B are the
@@ -123,7 +123,7 @@ top's two revisions.
 | no unknown control output after reset | pass | pass | own check (xcheck) |
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
 | Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
-| landing check time | about 20 minutes | measured below | `.ci/run` |
+| landing check time | about 20 minutes | 11 min 45 s on a clean clone, beside the clean `make signoff` | commit 48dbd69, `.ci/run` |
 
 ## What is closed
 
