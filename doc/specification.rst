@@ -986,3 +986,11 @@ Revision B's sign-off configuration includes the same limits and adds a
 ``[frozen]`` table against revision A's routed database: ports, pins, pin
 order, outline, placement, base layers, the clock tree, and Via4 to
 TopMetal2.
+
+In release 1.2 the patch is nine gates and two spare buffers, eight of the
+gates and one buffer in the decoder's cluster, and moves two load pins.
+The route touched 29 nets on Metal2 to Metal4 and no clock net. Revision
+B's whole run with ``--record`` (commit b5decd1) passed ``frozen`` with no
+cell added, moved, resized or removed and 29 nets rerouted, ``equiv``
+against the synthesized patched RTL, and every other check of revision A.
+The record of revision B's ECO gives the spares used and the timing trials.
