@@ -987,7 +987,7 @@ Revision B's sign-off configuration includes the same limits and adds a
 order, outline, placement, base layers, the clock tree, and Via4 to
 TopMetal2.
 
-In release 1.2 the patch is nine gates and two spare buffers, eight of the
+In release 1.2 the patch is nine gates and two spare buffers, seven of the
 gates and one buffer in the decoder's cluster, and moves two load pins.
 The route touched 29 nets on Metal2 to Metal4 and no clock net. Revision
 B's whole run with ``--record`` (commit b5decd1) passed ``frozen`` with no
