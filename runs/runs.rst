@@ -321,3 +321,18 @@ in 1 h 38 min at 8 threads, with a landing check beside it for seven
 minutes. Its final DEFs of both levels equal those of the build on which
 the top's ``--record`` run was made (date lines left out), and its top LEF
 and three Liberty views equal the committed ones byte for byte.
+
+The clean ``make signoff`` of commit 48dbd69, release 1.2, ran the same way
+in 2 h 16 min at 8 threads, 0 of 10 steps failed, with the landing check
+beside it for twelve minutes. To fit the session, revision B's ECO and
+views (``make revb-gds views-revb``) were started by hand in the same clone
+once revision A's GDS was written, beside the top's sign-off step, and the
+loop found them done. Its final DEFs of the tile and both top revisions
+equal those of the ``--record`` build of commit b5decd1, and the views of
+revision A equal the committed ones. The first release run of revision B
+was started before ``make revb-sources`` had written the patched sources
+and failed on the missing files; it was run again once they were made. The
+release runs read: tile SIGNOFF PASS, revision A SIGNOFF FAIL (31 passed,
+the die-area goal failed) and revision B SIGNOFF FAIL (32 passed, the
+die-area goal failed).
+

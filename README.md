@@ -18,8 +18,11 @@ ABORT command (opcode 6) to revision A's routed top as a metal-only ECO
 wired from those spares. One `make signoff` of that commit, in a fresh
 clone with `build/` empty, rebuilt the tile, both top revisions and their
 hand-off views, ran the `signoff` command on each and ran the project's
-own checks ([excerpt](runs/excerpts/make_signoff.txt)). Later commits
-change only the documents and run records.
+own checks, with 0 of 10 steps failed, in 2 h 16 min at 8 threads
+([excerpt](runs/excerpts/make_signoff.txt)). Its final DEFs of the tile and
+of both top revisions equal those of the `--record` build of commit
+b5decd1, and its views equal the committed ones. Later commits change only
+the documents, run records and the project's own check cases.
 
 The design is **not signed off**. The tile is: `signoff run --release` of
 `bsc_tile` gives SIGNOFF PASS ([tile release excerpt](runs/excerpts/tile_release.txt)).
@@ -88,7 +91,7 @@ top's two revisions.
 | tile layers | Metal1-4 signals, grid on Metal5 | met | tile sign-off, floorplan check |
 | bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers), tile unchanged since release 1.0 | tile bit-slice report on the routed tile ([excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed; die-area goal open in both; `--release`: SIGNOFF FAIL on that goal | top sign-off of each revision and its release run |
+| top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 31 passed; B: SIGNOFF OPEN, 32 passed, `frozen` included; die-area goal open in both; `--release`: SIGNOFF FAIL on that goal alone, in both | top sign-off of each revision and its release run |
 | top setup, slow corner, 5% OCV | slack >= 0 | A +0.238 ns, B +0.238 ns (+0.428 ns through the patch) | top sign-off; revision B's final stage |
 | top hold, every mode and corner | slack >= 0 | A +0.031 ns, B +0.031 ns (fast) | top sign-off |
 | top slew, capacitance and fanout limits | none over | none over, every corner, both revisions | top sign-off |
@@ -116,10 +119,10 @@ top's two revisions.
 | every code at its fixed cycle, all four tiles, final netlists | pass | pass, 12 bench runs on the final netlists, both revisions | top sign-off, gate simulation |
 | mutants, top bench | 26 of 30, 70% of control | 30 of 30 and 20 of 20, both revisions | top sign-off |
 | coverage | 90% lines and branches | 100%, 100%, both revisions | top sign-off |
-| flat timing, both levels linked | slack >= 0 | pass, both modes and corners, both revisions | own check |
-| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.548 ns (open, revision A; 0.550 ns revision B), -0.013 ns (slow) | own check |
+| flat timing, both levels linked | slack >= 0 | setup +0.238 ns, hold +0.031 ns, both modes and corners, both revisions | own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.548 ns (open, revision A; 0.550 ns revision B), -0.012 ns (slow) | own check |
 | flat latest clock arrival | at most 4.0 ns | 3.576 ns (slow) | own check |
-| scan shift, every chain, final netlists | pass | pass, both revisions (8 top chains, the core chains with 20 spare flip-flops) | own check |
+| scan shift, every chain, final netlists | pass | pass, both revisions (8 top chains, 1,020 flip-flops in each core chain with the 20 spare flip-flops; tile chain, 778) | own check |
 | no unknown control output after reset | pass | pass | own check (xcheck) |
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
 | Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
