@@ -329,7 +329,7 @@ views (``make revb-gds views-revb``) were started by hand in the same clone
 once revision A's GDS was written, beside the top's sign-off step, and the
 loop found them done. Its final DEFs of the tile and both top revisions
 equal those of the ``--record`` build of commit b5decd1, and the views of
-revision A equal the committed ones. The first release run of revision B
+both revisions equal the committed ones. The first release run of revision B
 was started before ``make revb-sources`` had written the patched sources
 and failed on the missing files; it was run again once they were made. The
 release runs read: tile SIGNOFF PASS, revision A SIGNOFF FAIL (31 passed,
