@@ -139,6 +139,14 @@ A refresh reads the half selected by the active bin in all four lanes, and the
 idle half keeps its enables low. The BIST inputs are tied inactive and
 ``A_DLY`` is tied to 1. The macros have no reset.
 
+The feeder loads a half's address register only in a cycle that reads or
+writes that half, and its data and mask registers only in a cycle that writes
+it. Otherwise they hold. The macro takes energy on every toggle of its
+address, data and mask pins even while ``A_MEN`` is low, and without the hold
+every CAL_WRITE word and every read address would reach the pins of all eight
+macros. During a read the data and mask pins still show the last word written
+to that half, which the macro ignores because ``A_WEN`` is low.
+
 A CAL_WRITE executed by the decoder at edge x sits in the decoder's request
 register from x, in the feeder input register from x+1, and is sampled by the
 SRAM at x+2. A read has the same two registers between the commit and the

@@ -8,7 +8,7 @@ CHECKS_BUILD := build/checks
 CHECKS_STA := timeout 3600 sta -threads 3 -no_init -no_splash -exit
 CHECKS_FLAT := check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
 CHECKS_FLAT_REVB := check-flat-revb-func-slow check-flat-revb-func-fast check-flat-revb-shift-slow check-flat-revb-shift-fast
-OWN_CHECKS := check-xcheck check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir \
+OWN_CHECKS := check-xcheck check-feeder-idle check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir \
 	check-scan-revb $(CHECKS_FLAT_REVB)
 
 .PHONY: own-checks own-checks-cases $(OWN_CHECKS)
@@ -26,6 +26,11 @@ own-checks:
 check-xcheck:
 	@echo "check: xcheck"
 	@flow/checks/xcheck
+
+# SRAM pins of the feeder, held while a half is idle
+check-feeder-idle:
+	@echo "check: feeder idle pins"
+	@flow/checks/feeder_idle
 
 # Scan shift through every chain of the final netlists
 check-scan-tile:
@@ -82,6 +87,7 @@ own-checks-cases:
 	@failed=0; \
 	for case in "tests/cases/xcheck_lost_reset.sh" "tests/cases/scan_skip_flop.py" \
 		"tests/cases/tile_bench_lost_reset.sh" "tests/cases/revb_bench_on_revision_a.sh" \
+		"tests/cases/feeder_idle_release_1_2.sh" \
 		"tests/cases/flat_timing_placed_top.sh" "tests/cases/flat_timing_stale_pending.sh" \
 		"tests/cases/views_max_below_min.sh" \
 		"tests/cases/lef_antenna_undriven_output.sh" "tests/cases/eco_route_moved_wire.sh" \

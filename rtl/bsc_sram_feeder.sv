@@ -55,7 +55,9 @@ module bsc_sram_feeder #(
         // asserts at an edge too, so a reset never leaves a partial access at
         // the pins. Every SRAM keeps its own set beside its pins, and the
         // keep stops synthesis from merging the sets of SRAMs that see the
-        // same request.
+        // same request. Address, data and mask hold while the half is not
+        // accessed, because the macro charges energy on every toggle of those
+        // pins even with A_MEN low.
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -69,9 +71,13 @@ module bsc_sram_feeder #(
                 memory_enable <= read_here | write_here;
                 write_enable <= write_here;
                 read_enable <= read_here;
-                address <= read_here ? read_address : write_address;
-                entry <= write_entry;
-                pol_mask <= {write_pol, !write_pol};
+                if (read_here | write_here) begin
+                    address <= read_here ? read_address : write_address;
+                end
+                if (write_here) begin
+                    entry <= write_entry;
+                    pol_mask <= {write_pol, !write_pol};
+                end
             end
         end
 
