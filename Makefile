@@ -9,6 +9,7 @@ include flow/tile.mk
 -include flow/revb_eco.mk
 include flow/views.mk
 include flow/revb.mk
+include flow/power.mk
 
 SIGNOFF_CORES := 8
 
@@ -45,7 +46,7 @@ ci-floorplan: build/tile/5_place.odb
 # scripts and the floorplan targets of the routed levels. Every step runs
 # even when an earlier one fails, and the closing line counts the failures.
 SIGNOFF_STEPS := tile-final tile-signoff top-gds views top-signoff revb-gds views-revb revb-signoff \
-	floorplan-final own-checks
+	power-breakdown floorplan-final own-checks
 .PHONY: signoff floorplan-final
 signoff:
 	@failed=0; \

@@ -1,0 +1,76 @@
+Power breakdown
+===============
+
+The breakdown stage (``make power-breakdown``, ``flow/power/breakdown.tcl``
+and ``breakdown.py``) splits the sign-off power figure of a routed level
+into groups, units, drive strengths and clock-net capacitance. It reads the
+sign-off run's own database, typical parasitics, port loads, activity and
+macro views, takes the power of every instance exactly as the power check
+does, and then holds every register pin but the clock, and every SRAM input
+but ``A_CLK``, at its duty with no toggle. What a register then draws is
+its clock pin's energy, and what an SRAM draws is its access energy. The
+clocks are read only after that, to mark the cells whose outputs carry a
+clock. The stage fails when the sum of its instances misses the sign-off
+figure by more than 0.1%, or when a pin has no activity from the run.
+
+Release 1.2
+-----------
+
+Run on the release runs of the clean build of 48dbd69 (tile and revision
+A), with the stage as committed in the commit that adds this record. The
+sum of the instances equals the sign-off figure to 0.1 uW at both levels.
+The top counts each tile at the power of the tile's own run, 11.280 mW, as
+sign-off does ([excerpts](excerpts/power_1_2_tile.txt),
+[top](excerpts/power_1_2_top.txt)).
+
+.. list-table:: Power at the typical corner, mW
+   :header-rows: 1
+
+   * - group
+     - line
+     - tile
+     - top
+   * - clock network
+     - tree buffers
+     - 2.531
+     - 13.725
+   * -
+     - clock gates
+     - 0.025
+     - 0.173
+   * -
+     - flip-flop clock pins
+     - 2.846
+     - 7.367
+   * - registers
+     - data and outputs
+     - 3.416
+     - 4.813
+   * - combinational
+     -
+     - 2.461
+     - 4.602
+   * - macros
+     - SRAM access (``A_CLK``)
+     -
+     - 10.891
+   * -
+     - SRAM input pins
+     -
+     - 4.779
+   * -
+     - four tiles
+     -
+     - 45.121
+   * - total
+     -
+     - 11.280
+     - 91.470
+
+The tile's tree is 191 ``sg13g2_buf_8`` over 778 flip-flops, with 2,180 fF
+of wire and 3,945 fF of pins on its nets. The top's is 1,665 ``buf_8`` and 8
+``buf_16``, with 24.6 pF of wire and 26.2 pF of pins, about half of the
+pins being the buffers' own inputs. The SRAM input pins draw 4.8 mW, a
+third of what the eight macros draw, although only a read or a write needs
+them: the feeders load every half's address, data and mask each cycle.
+Leakage is under 0.01 mW at both levels.
