@@ -144,8 +144,13 @@ writes that half, and its data and mask registers only in a cycle that writes
 it. Otherwise they hold. The macro takes energy on every toggle of its
 address, data and mask pins even while ``A_MEN`` is low, and without the hold
 every CAL_WRITE word and every read address would reach the pins of all eight
-macros. During a read the data and mask pins still show the last word written
-to that half, which the macro ignores because ``A_WEN`` is low.
+macros (4.78 mW of the block's 91.47 mW in release 1.2, see Power budget).
+Two clock gates a half do the holding, one for the address register and one
+for the data and mask registers, so the idle registers draw no clock energy
+either and no enable multiplexer is added to the SRAM channels, whose width
+follows the feeder's cell area. During a read the data and mask pins still
+show the last word written to that half, which the macro ignores because
+``A_WEN`` is low.
 
 A CAL_WRITE executed by the decoder at edge x sits in the decoder's request
 register from x, in the feeder input register from x+1, and is sampled by the

@@ -44,6 +44,8 @@ module bsc_sram_feeder #(
         logic [31:0] entry;
         logic [1:0]  pol_mask;
         logic [63:0] read_data;
+        logic        address_clk;
+        logic        entry_clk;
         logic        capture_clk;
         logic [63:0] capture;
 
@@ -55,29 +57,55 @@ module bsc_sram_feeder #(
         // asserts at an edge too, so a reset never leaves a partial access at
         // the pins. Every SRAM keeps its own set beside its pins, and the
         // keep stops synthesis from merging the sets of SRAMs that see the
-        // same request. Address, data and mask hold while the half is not
-        // accessed, because the macro charges energy on every toggle of those
-        // pins even with A_MEN low.
+        // same request.
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 memory_enable <= 1'b0;
                 write_enable <= 1'b0;
                 read_enable <= 1'b0;
-                address <= '0;
-                entry <= '0;
-                pol_mask <= '0;
             end else begin
                 memory_enable <= read_here | write_here;
                 write_enable <= write_here;
                 read_enable <= read_here;
-                if (read_here | write_here) begin
-                    address <= read_here ? read_address : write_address;
-                end
-                if (write_here) begin
-                    entry <= write_entry;
-                    pol_mask <= {write_pol, !write_pol};
-                end
+            end
+        end
+
+        // Address, data and mask hold while the half is idle, because the
+        // macro takes energy on every toggle of those pins even with A_MEN
+        // low. A clock gate holds them, so that no enable multiplexer widens
+        // the SRAM channel and the idle registers draw no clock energy.
+        bsc_clock_gate u_address_gate (
+            .clk       (clk),
+            .enable    (read_here | write_here),
+            .scan_en   (scan_en),
+            .gated_clk (address_clk)
+        );
+
+        bsc_clock_gate u_entry_gate (
+            .clk       (clk),
+            .enable    (write_here),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clk)
+        );
+
+        (* keep *)
+        always_ff @(posedge address_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                address <= '0;
+            end else begin
+                address <= read_here ? read_address : write_address;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry <= '0;
+                pol_mask <= '0;
+            end else begin
+                entry <= write_entry;
+                pol_mask <= {write_pol, !write_pol};
             end
         end
 
