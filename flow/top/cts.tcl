@@ -236,6 +236,29 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $clones tree buffers cloned for fanout"
+
+# Leaf buffers
+# A tree buffer whose loads are all register clock pins drives at most 8
+# of them over a short cluster, which sg13g2_buf_4 does at half the
+# energy of sg13g2_buf_8. Every leaf is swapped alike, so the leaves move
+# by about the same delay and the balance below takes it up. The tree
+# builder's upper levels keep sg13g2_buf_8: with sg13g2_buf_4 there too,
+# the spread at the slow corner rose from 0.455 to 0.500 ns.
+set leaf_master [$db findMaster sg13g2_buf_4]
+set leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set registers [lmap iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        expr {[$master isSequential] && ![string match *lgcp* [$master getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] && [llength $registers] == [llength $loads]} {
+        $inst swapMaster $leaf_master
+        incr leaves
+    }
+}
+puts "cts: $leaves leaf buffers on sg13g2_buf_4"
 detailed_placement -max_displacement {2000 400}
 
 set ::clock_tree_built 1
@@ -402,10 +425,23 @@ proc trunk_net_at {y} {
 
 # Branches
 # Each branch leaves the trunk at its own height and runs along its
-# corridor with buffers spread evenly over its length. It ends in a leaf
-# buffer at a macro clock pin, or at a tap. Branches are balanced by their
-# number of buffers, which the length sets at first and the arrival
-# targets set after.
+# corridor with repeaters spread evenly over its length, one for every
+# repeater step. It ends in a leaf buffer at a macro clock pin, or at a
+# tap. Branches are balanced by a chain of delay buffers just ahead of the
+# leaf, which the arrival targets set.
+#
+# The repeaters are 300 um apart, where the trunk's buffers are 150 um
+# apart. Every stage costs about 0.1 ns at the slow corner and the wire
+# between stages almost nothing, so a long branch saves about 0.1 ns for
+# every 300 um, and so does the target, which the latest branch sets. The
+# delay chain is made of sg13g2_buf_2, which takes about a quarter of the
+# energy of sg13g2_buf_8 for the same delay. Its delay scales with the
+# corner within 3% of the sg13g2_buf_8 stages, so the branches stay
+# balanced at the fast corner too. With a sg13g2_buf_8 for every stage of
+# delay, as in release 1.2, 317 of the 471 branch buffers were there only
+# for their delay.
+set repeater_step 300.0
+set delay_cell sg13g2_buf_2
 proc route_length {route} {
     set length 0.0
     for {set i 2} {$i < [llength $route]} {incr i 2} {
@@ -426,13 +462,21 @@ proc point_along {route distance} {
     }
 }
 
-proc build_branch {branch count} {
+proc build_branch {branch count delays} {
+    global delay_cell
     lassign $branch name ends route
     set length [route_length $route]
     set net [trunk_net_at [lindex $route 1]]
     set buffers {}
     for {set i 1} {$i <= $count} {incr i} {
         lassign [point_along $route [expr {$length * $i / $count}]] x y
+        if {$i == $count} {
+            for {set j 0} {$j < $delays} {incr j} {
+                set inst [place_buffer $delay_cell $net $x $y]
+                lappend buffers $inst
+                set net [[$inst findITerm X] getNet]
+            }
+        }
         set inst [place_buffer sg13g2_buf_8 $net $x $y]
         lappend buffers $inst
         set net [[$inst findITerm X] getNet]
@@ -466,11 +510,13 @@ proc branch_arrival {branch} {
 }
 
 set counts [dict create]
+set delays [dict create]
 set built [dict create]
 foreach branch $branches {
     set name [lindex $branch 0]
-    dict set counts $name [expr {max(1, int(ceil([route_length [lindex $branch 2]] / $step)))}]
-    dict set built $name [build_branch $branch [dict get $counts $name]]
+    dict set counts $name [expr {max(1, int(ceil([route_length [lindex $branch 2]] / $repeater_step)))}]
+    dict set delays $name 0
+    dict set built $name [build_branch $branch [dict get $counts $name] 0]
 }
 
 # Buffers left without a load
@@ -505,12 +551,11 @@ detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 # Balance
-# The latest branch sets the target. Every other branch gets buffers
-# added along its corridor, one for each stage delay that it is early, or
-# taken away where it came out late, and is measured again. Each round
-# measures the stage delay of every branch that changed.
+# The latest branch sets the target. Every other branch gets delay
+# buffers added, one for each stage delay that it is early, or taken away
+# where it came out late, and is measured again. Each round measures the
+# stage delay of every branch that changed.
 set stage_delay [dict create]
-set base_counts $counts
 set target ""
 for {set round 1} {$round <= 4} {incr round} {
     set arrivals [dict create]
@@ -520,21 +565,21 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$target eq ""} {
         set target [tcl::mathfunc::max {*}[dict values $arrivals]]
         dict for {name arrival} $arrivals {
-            puts [format "cts: unbalanced %-24s %2d buffers, %.3f ns at slow" $name [dict get $counts $name] $arrival]
+            puts [format "cts: unbalanced %-24s %2d repeaters, %.3f ns at slow" $name [dict get $counts $name] $arrival]
         }
     }
     set changed {}
     foreach branch $branches {
         set name [lindex $branch 0]
-        set count [dict get $counts $name]
-        # A buffer close behind another adds about 0.1 ns at the slow corner
+        set chain [dict get $delays $name]
+        # A delay buffer close behind another adds about 0.1 ns at the slow corner
         set delay [expr {[dict exists $stage_delay $name] ? [dict get $stage_delay $name] : 0.1}]
         set added [expr {int(round(($target - [dict get $arrivals $name]) / $delay))}]
-        set added [expr {max($added, [dict get $base_counts $name] - $count)}]
+        set added [expr {max($added, -$chain)}]
         if {$added == 0} continue
         remove_branch $branch [dict get $built $name]
-        dict set built $name [build_branch $branch [expr {$count + $added}]]
-        dict set counts $name [expr {$count + $added}]
+        dict set built $name [build_branch $branch [dict get $counts $name] [expr {$chain + $added}]]
+        dict set delays $name [expr {$chain + $added}]
         lappend changed $name $added [dict get $arrivals $name]
     }
     puts [format "cts: balance round %d, target %.3f ns at slow, %d branches changed" $round $target [expr {[llength $changed] / 3}]]
@@ -550,6 +595,63 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 }
 
+# Tile branches against the registers
+# A tile's registers straddle the top's only while its clock pin leads
+# the registers' mean arrival by the midpoint of the tile's insertion,
+# within half its range (0.045 ns at the slow corner). The balance above
+# meets a branch's target within half a delay buffer (0.05 ns), so each
+# tile branch is set once more against the mean it came out with: whole
+# delay buffers until the pin leads by no less than the midpoint, then
+# delay buffers on sg13g2_buf_4, about 0.02 ns slower each, one by one
+# while the lead comes closer. A swapped cell leaves the placement
+# parasitics stale, which read about 0.2 ns early on every branch, so
+# they are estimated again after each swap.
+proc tile_lead {branch} {
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival core_clk slow]
+    return [expr {$mean - [arrival_at [iterm_name [lindex $branch 1 0]] slow]}]
+}
+
+foreach branch $branches {
+    set name [lindex $branch 0]
+    if {[lindex $name 0] ne "tile"} continue
+    set delay [expr {[dict exists $stage_delay $name] ? [dict get $stage_delay $name] : 0.1}]
+    set added [expr {int(floor(([tile_lead $branch] - $tile_mid) / $delay))}]
+    set added [expr {max($added, -[dict get $delays $name])}]
+    if {$added == 0} continue
+    remove_branch $branch [dict get $built $name]
+    dict set delays $name [expr {[dict get $delays $name] + $added}]
+    dict set built $name [build_branch $branch [dict get $counts $name] [dict get $delays $name]]
+}
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+set slower [$db findMaster sg13g2_buf_4]
+foreach branch $branches {
+    set name [lindex $branch 0]
+    if {[lindex $name 0] ne "tile"} continue
+    set chain [lmap inst [dict get $built $name] {expr {[[$inst getMaster] getName] eq $delay_cell ? $inst : [continue]}}]
+    set lead [tile_lead $branch]
+    set best [list 0 [expr {abs($lead - $tile_mid)}]]
+    set swapped 0
+    foreach inst $chain {
+        $inst swapMaster $slower
+        estimate_parasitics -placement
+        incr swapped
+        set lead [tile_lead $branch]
+        if {abs($lead - $tile_mid) < [lindex $best 1]} {
+            set best [list $swapped [expr {abs($lead - $tile_mid)}]]
+        } elseif {$lead < $tile_mid} {
+            break
+        }
+    }
+    foreach inst [lrange $chain [lindex $best 0] $swapped-1] {
+        $inst swapMaster [$db findMaster $delay_cell]
+    }
+    estimate_parasitics -placement
+    puts [format "cts: tile branch %-16s %2d delay buffers, %d of them sg13g2_buf_4, lead %.3f ns at slow against %.3f" \
+        $name [dict get $delays $name] [lindex $best 0] [tile_lead $branch] $tile_mid]
+}
+
 set tile_leaves {}
 set sram_leaves {}
 foreach branch $branches {
@@ -562,8 +664,8 @@ foreach branch $branches {
 }
 foreach branch $branches {
     set name [lindex $branch 0]
-    puts [format "cts: branch %-24s %2d buffers over %6.1f um, %.3f ns at slow" $name [dict get $counts $name] \
-        [route_length [lindex $branch 2]] [branch_arrival $branch]]
+    puts [format "cts: branch %-24s %2d repeaters and %2d delay buffers over %6.1f um, %.3f ns at slow" $name \
+        [dict get $counts $name] [dict get $delays $name] [route_length [lindex $branch 2]] [branch_arrival $branch]]
 }
 
 detailed_placement -max_displacement {2000 400}
