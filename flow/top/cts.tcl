@@ -426,21 +426,21 @@ proc trunk_net_at {y} {
 # Branches
 # Each branch leaves the trunk at its own height and runs along its
 # corridor with repeaters spread evenly over its length, one for every
-# repeater step. It ends in a leaf buffer at a macro clock pin, or at a
-# tap. Branches are balanced by a chain of delay buffers just ahead of the
+# step. It ends in a leaf buffer at a macro clock pin, or at a tap.
+# Branches are balanced by a chain of delay buffers just ahead of the
 # leaf, which the arrival targets set.
 #
-# The repeaters are 300 um apart, where the trunk's buffers are 150 um
-# apart. Every stage costs about 0.1 ns at the slow corner and the wire
-# between stages almost nothing, so a long branch saves about 0.1 ns for
-# every 300 um, and so does the target, which the latest branch sets. The
-# delay chain is made of sg13g2_buf_2, which takes about a quarter of the
-# energy of sg13g2_buf_8 for the same delay. Its delay scales with the
+# The delay chain is made of sg13g2_buf_2, which takes about a quarter of
+# the energy of sg13g2_buf_8 for the same delay. Its delay scales with the
 # corner within 3% of the sg13g2_buf_8 stages, so the branches stay
 # balanced at the fast corner too. With a sg13g2_buf_8 for every stage of
 # delay, as in release 1.2, 317 of the 471 branch buffers were there only
 # for their delay.
-set repeater_step 300.0
+#
+# The repeaters keep the trunk's step. At 300 um the first repeater of a
+# branch into an SRAM channel lay deep in the channel, and the trunk nets
+# that reach it came out of global route at 1.0 to 1.3 pF, with 0.67 ns
+# of wire delay on one of them.
 set delay_cell sg13g2_buf_2
 proc route_length {route} {
     set length 0.0
@@ -514,7 +514,7 @@ set delays [dict create]
 set built [dict create]
 foreach branch $branches {
     set name [lindex $branch 0]
-    dict set counts $name [expr {max(1, int(ceil([route_length [lindex $branch 2]] / $repeater_step)))}]
+    dict set counts $name [expr {max(1, int(ceil([route_length [lindex $branch 2]] / $step)))}]
     dict set delays $name 0
     dict set built $name [build_branch $branch [dict get $counts $name] 0]
 }
