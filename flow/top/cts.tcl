@@ -550,6 +550,65 @@ puts "cts: $removed buffers without a load removed"
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
+# Gates on one tap
+# The builder gives each gate a tree as deep as its register count needs,
+# so on a channel's gate tap the nine address registers of a feeder half
+# came out 0.34 ns ahead of the 64 capture registers at the slow corner.
+# Within each gate tap, the gate whose registers arrive latest sets the
+# target, and a gate whose registers are 0.2 ns or more early gets delay
+# buffers in front of its clock pin, one for each 0.1 ns. The tap is then
+# balanced as a whole below. Below 0.2 ns the buffers, which toggle every
+# cycle, cost more power than the spread is worth (81 gates and 0.206 ns
+# of spread at the slow corner with no threshold).
+set gate_chains 0
+foreach entry $taps {
+    lassign $entry key tap
+    if {[lindex $key end] ne "gates"} continue
+    set gates {}
+    set nets [list [[$tap findITerm X] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                lappend gates $inst
+            } elseif {[string match sg13g2_buf* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    set means [dict create]
+    foreach gate $gates {
+        set registers [registers_under [[$gate findITerm GCLK] getNet]]
+        if {[llength $registers]} {
+            dict set means $gate [mean [lmap register $registers {arrival_at $register slow}]]
+        }
+    }
+    if {[dict size $means] < 2} continue
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {gate arrival} $means {
+        if {$latest - $arrival < 0.2} continue
+        set count [expr {int(round(($latest - $arrival) / 0.1))}]
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        $clock_pin disconnect
+        lassign [iterm_xy $clock_pin] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set net [[place_buffer $delay_cell $net $x $y] findITerm X]
+            set net [$net getNet]
+        }
+        $clock_pin connect $net
+        incr gate_chains $count
+        puts [format "cts: gate %-44s %d delay buffers, registers %.3f ns early at slow" [$gate getName] $count [expr {$latest - $arrival}]]
+    }
+}
+if {$gate_chains} {
+    detailed_placement -max_displacement {2000 400}
+    estimate_parasitics -placement
+}
+
 # Balance
 # The latest branch sets the target. Every other branch gets delay
 # buffers added, one for each stage delay that it is early, or taken away

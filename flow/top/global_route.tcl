@@ -169,6 +169,26 @@ set overflow [reroute_repaired 5_1_congestion_repair.rpt]
 puts "top: global route overflow after repair $overflow"
 set over [design_rule_count]
 puts "top: global route, $over pins over a design rule after timing repair"
+
+# Design rules after timing repair
+# A net that timing repair rebuffered can come out of its reroute over a
+# limit. One such net (a buf_2 on 0.62 pF, 1.9 ns edge) once cost 0.95 ns
+# of setup, so it gets a design-rule round and setup and hold repair again.
+if {$over > 0} {
+    set masters_before [cell_masters]
+    global_route -start_incremental -allow_congestion
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 15 -cap_margin 15
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.05
+    set_case_analysis 0 [get_ports scan_en]
+    place_new_cells $masters_before
+    set overflow [reroute_repaired 5_1_congestion_final.rpt]
+    set over [design_rule_count]
+    puts "top: global route, last design rule round, $over pins over, overflow $overflow"
+}
 check_placement -verbose
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 connect_supplies
