@@ -54,9 +54,98 @@ repair_timing -hold -hold_margin 0.04 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion_repair.rpt
 check_placement -verbose
+
+# Scan enable and reset trees
+# A buffer of these trees whose edge is slower than 0.4 ns at the slow
+# corner is sized up by as much as its edge is slow, to sg13g2_buf_4 at
+# most. The trees carry no switching in function, so this costs only
+# area, while a buf_1 with a 200 fF load changed its delay by 0.1 ns
+# between this estimate and sign-off when its route moved.
+set block [ord::get_db_block]
+proc buffer_tree {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend found $inst
+        lappend found {*}[buffer_tree [[$inst findITerm X] getNet]]
+    }
+    return $found
+}
+set trees [concat [buffer_tree [$block findNet scan_en]] [buffer_tree [$block findNet core_rst_n]]]
+set strength {sg13g2_buf_1 1 sg13g2_buf_2 2 sg13g2_buf_4 4}
+set tree_sizes {}
+foreach inst $trees {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $strength $master]} continue
+    set pin [get_pins [$inst getName]/X]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set needed [expr {[dict get $strength $master] * $slew / 0.4}]
+    if {$needed <= [dict get $strength $master]} continue
+    dict set tree_sizes $inst [expr {$needed <= 2 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+}
+
+global_route -start_incremental
+dict for {inst master} $tree_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+puts "grt: [llength $trees] buffers in the scan enable and reset trees, [dict size $tree_sizes] sized up"
+
+# Clock leaves
+# A tree buffer that drives only register clock pins becomes sg13g2_buf_4.
+# Its load is at most eight clock pins nearby, and a buf_8 there spent
+# more on its own switching than it saved in edge rate. The smaller
+# leaves add 10 to 50 ps at the slow corner, so the branch to u_gate_t3
+# and u_gate_t4, which was the late side of the tree, gets sg13g2_buf_16
+# to keep the insertion of the timing views.
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+    set leaf 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![string match sg13g2_sdfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+    }
+    if {$leaf} {
+        $inst swapMaster $leaf_buffer
+        incr leaf_count
+    }
+}
+set branch [[[[$block findITerm u_gate_t3/u_gate/CLK] getNet] getFirstOutput] getInst]
+set other [[[[$block findITerm u_gate_t4/u_gate/CLK] getNet] getFirstOutput] getInst]
+if {$other ne $branch} {
+    error "global_route: u_gate_t3 and u_gate_t4 no longer share a branch buffer"
+}
+$branch swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+puts "grt: $leaf_count clock leaves set to sg13g2_buf_4, [$branch getName] to sg13g2_buf_16"
+
+# Power recovery
+# Cells on paths with more than 0.1 ns of setup slack are downsized on the
+# wire RC fitted to the extraction, while slew and capacitance keep 15% in
+# hand. The scan enable and reset trees are left alone, because this
+# estimate reads them about 0.3 ns better than sign-off does.
+read_corner_rc flow/common/layer_rc.tcl {slow 1.12 fast 0.88}
+estimate_parasitics -global_routing
+set kept [lmap inst $trees {$inst getName}]
+set_dont_touch [get_cells $kept]
+repair_timing -recover_power 100 -setup_margin 0.1 -verbose
+repair_design -slew_margin 15 -cap_margin 15
+unset_dont_touch [get_cells $kept]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion_power.rpt
+check_placement -verbose
 check_antennas -report_file $build/reports/6_3_antennas.rpt
 
 # Reports
+# On the platform's RC again, as in the stages before and after.
+read_corner_rc $platform/setRC.tcl {slow 1.12 fast 0.88}
 estimate_parasitics -global_routing
 report_stage $build/reports 6_3_grt
+tee -file $build/reports/6_3_grt_clock.rpt "report_clock_latency -scenes slow -digits 3"
+tee -append -file $build/reports/6_3_grt_clock.rpt "report_clock_latency -scenes fast -digits 3"
 write_db $build/6_3_grt.odb
