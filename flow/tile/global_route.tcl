@@ -86,43 +86,51 @@ foreach inst $trees {
     dict set tree_sizes $inst [expr {$needed <= 2 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
 }
 
-global_route -start_incremental
-dict for {inst master} $tree_sizes {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-}
-puts "grt: [llength $trees] buffers in the scan enable and reset trees, [dict size $tree_sizes] sized up"
-
 # Clock leaves
-# A tree buffer that drives only register clock pins becomes sg13g2_buf_4.
-# Its load is at most eight clock pins nearby, and a buf_8 there spent
-# more on its own switching than it saved in edge rate. The smaller
-# leaves add 10 to 50 ps at the slow corner, so the branch to u_gate_t3
-# and u_gate_t4, which was the late side of the tree, gets sg13g2_buf_16
-# to keep the insertion of the timing views.
-set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set leaf_count 0
+# A tree buffer that drives only register clock pins was a buf_8 that
+# spent more on its own switching than it saved in edge rate. A leaf of up
+# to six clock pins whose edge is under 48 ps at the slow corner becomes
+# sg13g2_buf_2, and every other leaf sg13g2_buf_4. The full leaves are the
+# late ones below u_gate_t3 and u_gate_t4, and a buf_2 on them or on the
+# longer leaf wires took the insertion of the timing views 15 ps past its
+# range after detailed routing. The smaller leaves add 10 to 50 ps at the
+# slow corner, so the branch to u_gate_t3 and u_gate_t4, the late side of
+# the tree, gets sg13g2_buf_16.
+set leaf_sizes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
     if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
-    set leaf 1
+    set sinks 0
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         if {![string match sg13g2_sdfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 0
+            set sinks 0
+            break
         }
+        incr sinks
     }
-    if {$leaf} {
-        $inst swapMaster $leaf_buffer
-        incr leaf_count
+    if {$sinks == 0} continue
+    set pin [get_pins [$inst getName]/X]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    dict set leaf_sizes $inst [expr {$sinks <= 6 && $slew < 0.048 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+}
+
+global_route -start_incremental
+dict for {inst master} [dict merge $tree_sizes $leaf_sizes] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+set branches {}
+foreach gate {u_gate_t3 u_gate_t4} {
+    set branch [[[[$block findITerm $gate/u_gate/CLK] getNet] getFirstOutput] getInst]
+    if {$branch ni $branches} {
+        $branch swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        lappend branches $branch
     }
 }
-set branch [[[[$block findITerm u_gate_t3/u_gate/CLK] getNet] getFirstOutput] getInst]
-set other [[[[$block findITerm u_gate_t4/u_gate/CLK] getNet] getFirstOutput] getInst]
-if {$other ne $branch} {
-    error "global_route: u_gate_t3 and u_gate_t4 no longer share a branch buffer"
-}
-$branch swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-puts "grt: $leaf_count clock leaves set to sg13g2_buf_4, [$branch getName] to sg13g2_buf_16"
+set small [llength [lsearch -all [dict values $leaf_sizes] sg13g2_buf_2]]
+puts "grt: [llength $trees] buffers in the scan enable and reset trees, [dict size $tree_sizes] sized up"
+puts "grt: clock leaves $small at sg13g2_buf_2 and [expr {[dict size $leaf_sizes] - $small}] at\
+    sg13g2_buf_4, [lmap branch $branches {$branch getName}] at sg13g2_buf_16"
 
 # Power recovery
 # Cells on paths with more than 0.1 ns of setup slack are downsized on the
