@@ -740,6 +740,110 @@ tile, so the limit is split into 1% (12 mV) for the tile and 2% (24 mV) for
 the top.
 
 
+Power budget
+------------
+
+Power is read at the typical corner (1.2 V, 25 C) on each level's own
+workload, with the activity of the sign-off power check: the tile bench for
+the tile, and for the block the top bench's window of 34 back-to-back
+refreshes, in which the datapath is busy in about 93% of the cycles. The
+block counts each tile at the power of the tile's own run. The targets of
+release 1.3 are at most 10.15 mW a tile and 84.2 mW for the block, 10% and
+8% below release 1.2. The macros' access energy is stated and not
+targeted, because every access is one that the function needs.
+
+The breakdown stage (``make power-breakdown``) splits each level's figure
+into the groups below. A register's clock-pin energy is what it draws with
+every other pin held, and an SRAM's access energy is what it draws with
+every input but ``A_CLK`` held.
+
+.. list-table:: Release 1.2 at the typical corner, mW (breakdown of the
+   release runs of 48dbd69)
+   :header-rows: 1
+
+   * - group
+     - tile
+     - block
+   * - clock tree buffers
+     - 2.531
+     - 13.725
+   * - clock gates
+     - 0.025
+     - 0.173
+   * - flip-flop clock pins
+     - 2.846
+     - 7.367
+   * - registers, data and outputs
+     - 3.416
+     - 4.813
+   * - combinational logic
+     - 2.461
+     - 4.602
+   * - SRAM access on ``A_CLK``
+     -
+     - 10.891
+   * - SRAM input pins
+     -
+     - 4.779
+   * - four tiles
+     -
+     - 45.121
+   * - total
+     - 11.280
+     - 91.470
+
+Each lever is taken only where this breakdown shows a saving. The savings
+below are estimates made before the layouts were redone, and the run records
+give the measured figures.
+
+.. list-table:: Levers
+   :header-rows: 1
+
+   * - lever
+     - group it acts on
+     - expected saving
+   * - feeder holds the idle half's address, data and mask
+     - SRAM input pins (4.78 mW) and the clock pins of 344 feeder registers
+     - about 4.2 mW of pin power from an RTL toggle count (4.78 to 0.57 mW),
+       plus most of those registers' clock energy
+   * - smaller tree buffers in the tile
+     - tree buffers (2.53 mW, 191 ``buf_8``), whose own inputs are a third
+       of the pin load on the clock nets
+     - about 0.7 mW a tile: a trial from release 1.2's tree put the 122 leaf
+       buffers on ``buf_4`` and ``buf_2`` at global route and read 1.86 mW
+       of clock power at sign-off. Smaller buffers on the inner levels took
+       the tile's insertion out of its 1.08 to 1.18 ns window
+   * - smaller and fewer trunk and tree buffers in the top
+     - tree buffers (13.73 mW, 1,665 ``buf_8``), half of the pin load on
+       the clock nets being the buffers' own inputs
+     - about 4.1 mW: on release 1.2's netlist, balance chains of ``buf_2``
+       and ``buf_4`` leaves took the top's clock group from 14.26 to
+       10.15 mW at global route (estimate)
+   * - downsizing at global route
+     - combinational logic (2.46 mW a tile, 4.60 mW in the top)
+     - about 0.04 mW a tile (223 cells resized in a trial), none in the top,
+       where a trial resized 937 cells for no saving and lost 0.8 ns of
+       setup, so it is kept in the tile only
+
+The levers left out:
+
+* The SRAMs' access energy (10.89 mW) is what the reads and writes that the
+  function needs cost.
+* Leakage is under 0.01 mW at both levels.
+* The tile's registers load every cycle of a refresh with new data (3.42 mW
+  of data and outputs, the slots' valid high in 96% of the cycles, its five
+  clock gates already on the stages), so holding them saves under 0.1 mW
+  on this workload (estimate).
+* A scan flip-flop's ``SCD`` pin takes energy whenever the register ahead
+  of it in the chain toggles, because the kit's Liberty charges it
+  whatever ``SCE`` is (about 0.73 mW a tile, estimated at global route).
+  Holding it needs a gate at each of the tile's 778 flip-flops, about 7% of
+  its cell area, which its outline at 58% cannot take.
+  Gating more of the top's enable registers (the row seeds and the refresh
+  control, 2.3 mW of clock pins) is left out in this release, because the
+  refresh control holds the registers that revision B's patch changes.
+
+
 Spare cells
 -----------
 
