@@ -85,6 +85,7 @@ own-checks-cases:
 		"tests/cases/flat_timing_placed_top.sh" "tests/cases/flat_timing_stale_pending.sh" \
 		"tests/cases/views_max_below_min.sh" \
 		"tests/cases/lef_antenna_undriven_output.sh" "tests/cases/eco_route_moved_wire.sh" \
+		"tests/cases/spares_moved_cell.sh" \
 		"$(PYTHON_EXE) tests/cases/eco_logic_window_mismatch.py" \
 		"$(PYTHON_EXE) flow/checks/ir_sum.py --top tests/cases/ir_sum_no_figure.json" \
 		"$(PYTHON_EXE) flow/checks/ir_sum.py --top tests/cases/ir_sum_over.json"; do \

@@ -14,6 +14,24 @@ read_corner_rc $platform/setRC.tcl {slow 1.12 fast 0.88}
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Places of the tree stage
+# Every instance of the tree stage's database must keep its place and
+# orientation, because a moved tree buffer changes the clock arrival (the
+# decoder's beam-0 gated tree once lost 0.13 ns of spread this way). The
+# list is written here and compared after legalization. SPARES_PLACES
+# names another list to compare against, for the bad case.
+file mkdir $build/objects
+set places_file $build/objects/4_2_cts_places.tsv
+if {[info exists ::env(SPARES_PLACES)]} {
+    set places_file $::env(SPARES_PLACES)
+} else {
+    set file [open $places_file w]
+    foreach inst [$block getInsts] {
+        puts $file [join [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]] \t]
+    }
+    close $file
+}
+
 # Cluster contents
 # Fifteen gates join each spare flip-flop. Every input is tied low, at
 # most eight to a tie cell, as the kit's fanout limit asks. The gates and
@@ -58,8 +76,8 @@ proc new_tie {prefix count x y} {
 }
 
 # Gates beside each flip-flop
-# They are set down in two rows east of the flip-flop and made legal with
-# everything else below.
+# They are set down in two rows east of the flip-flop and made legal below,
+# with every other instance locked.
 set row_height [[$db findMaster sg13g2_inv_1] getHeight]
 foreach flop $flops {
     regexp {^(spare_\w+_\d+)_dff$} [$flop getName] -> prefix
@@ -107,8 +125,64 @@ foreach inst [$block getInsts] {
         }
     }
 }
-detailed_placement -max_displacement {2000 400}
+# Legalization of the spares alone
+# A spare may move at most 100 um across and 20 um up or down, so that each
+# cluster stays beside its flip-flop, and the stage stops if one finds no
+# free site within that.
+set locked {}
+foreach inst [$block getInsts] {
+    set spare [expr {[regexp {^spare_\w+_\d+_} [$inst getName]] && ![string match *_dff* [$inst getName]]}]
+    if {[$inst getPlacementStatus] eq "PLACED" && !$spare} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {100 20}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# Distance of each gate from its flip-flop
+set farthest 0
+set farthest_name ""
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> prefix] || [string match *_dff [$inst getName]]} continue
+    lassign [[$block findInst ${prefix}_dff] getLocation] flop_x flop_y
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name [$inst getName]
+    }
+}
+puts [format "spares: farthest gate %s, %.2f um from its flip-flop" $farthest_name [expr {$farthest / 1000.0}]]
+
+# Unmoved cells
+set file [open $places_file]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+set moved {}
+set compared 0
+foreach line $lines {
+    if {![regexp {^(\S+)\t(-?\d+)\t(-?\d+)\t(\S+)$} $line -> name x y orient]} {
+        error "spares: unread line in $places_file: $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend moved "$name (removed)"
+    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        lappend moved "$name ([join [$inst getLocation] { }] [$inst getOrient], was $x $y $orient)"
+    }
+    incr compared
+}
+if {$compared == 0} {
+    error "spares: no placement read from $places_file"
+}
+if {[llength $moved]} {
+    error "spares: [llength $moved] of $compared cells of the tree stage moved, first [lindex $moved 0]"
+}
+puts "spares: all $compared cells of the tree stage in place"
 
 spare_report
 
