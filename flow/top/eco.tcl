@@ -100,10 +100,11 @@ puts "top: eco round $round, [dict size $drivers] nets over a design rule, $size
 # The route stage's antenna repair puts diodes on nets that repair had left
 # at the kit's fanout limit of 8, and each diode counts as a load (aligner
 # valid reached 14). repair_design splits such a net without its diodes.
-# Here the loads are cut by position along their longer side into as few
-# groups as leave every driver at 8, diodes with the gates beside them, and
-# every group but the one nearest the driver moves behind a new buffer at
-# its centre.
+# The route stage splits the nets that its diodes before detailed routing
+# take over 8, and this takes what the later antenna rounds add. The loads
+# are cut by position along their longer side into as few groups as leave
+# every driver at 8, diodes with the gates beside them, and every group but
+# the one nearest the driver moves behind a new buffer at its centre.
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
@@ -194,6 +195,22 @@ foreach inst [$block getInsts] {
     }
 }
 puts "top: eco round $round, [llength $changed] cells added or resized"
+
+# Changed cells by class
+# A new cell is classed by its name (eco_fanout, eco_drive, the resizer's
+# hold, load_slew and others), a cell of another master as sized.
+set classes [dict create]
+foreach inst $changed {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name]} {
+        set class sized
+    } elseif {![regexp {^(eco_fanout|eco_drive)_\d+_\d+$} $name -> class] &&
+        ![regexp {^([a-z_]+?)_?\d+$} $name -> class]} {
+        set class other
+    }
+    dict incr classes $class
+}
+puts "top: eco round $round, by class: [join [lmap {class count} $classes {string cat $class " " $count}] {, }]"
 
 # Rerouting
 # Every net on a changed cell loses its wires and is routed again.

@@ -3,7 +3,13 @@
 source flow/top/load.tcl
 source flow/common/reports.tcl
 
-read_db $build/5_1_grt.odb
+# Antennas and fanout on the global route
+# They run in a session of their own (route_prepare.tcl). Its incremental
+# global route ends with congestion, and a global router in that state
+# marks the guides that the antenna repair after detailed routing writes as
+# congested, which the detailed router then refuses (DRT-0352).
+exec openroad -threads [thread_count] -no_init -no_splash -exit flow/top/route_prepare.tcl >@ stdout 2>@ stderr
+read_db $build/objects/5_2_route_prepared.odb
 read_top_corners
 set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc
@@ -11,16 +17,8 @@ set_propagated_clock [all_clocks]
 read_corner_rc flow/common/layer_rc.tcl {slow 1.12 fast 0.88}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Antennas on the global route
-# The global route stage's timing repair reroutes its nets after that
-# stage's own antenna repair, and left 35 nets over the ratio. Jumpers and
-# diodes go in on the global route here, in a session that has made no
-# parasitic estimate yet (EST-0104), so that the detailed router starts
-# from none.
-repair_antennas sg13g2_antennanp -iterations 3 -allow_congestion
-check_placement -verbose
-
 # Route
+set block [ord::get_db_block]
 set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
@@ -35,6 +33,22 @@ while {[check_antennas] && $round < 4} {
     incr round
 }
 check_antennas -report_file $build/reports/5_2_antennas.rpt
+
+# Nets that the later diodes took over 8 are left to the routed ECO
+set over 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 8} {
+        incr over
+    }
+}
+puts "top: $over nets over 8 loads with their diodes after routing"
 
 # Checks
 set violations 0
