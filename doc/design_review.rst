@@ -279,3 +279,52 @@ its severity, its fix and the test or run that covers it.
      - the ``abort`` test of revision B's bench, which sends table writes,
        ARM, ABORT, a frame without table writes and a strobe, and checks
        that the written entries are used
+   * - The feeders load the address, data and mask registers of every half
+       each cycle, so every CAL_WRITE word and read address toggles the pins
+       of all eight macros, which charge every toggle with ``A_MEN`` low. A
+       breakdown that books the macros whole hides this as SRAM power.
+     - high
+     - The breakdown splits the SRAMs into access energy on ``A_CLK`` and
+       input-pin energy (4.78 of 15.67 mW in release 1.2), and each half
+       holds those registers while it is idle, by clock gates in the
+       feeder alone.
+     - the breakdown of both releases, the idle-pin check
+       ``feeder_idle`` and its case on release 1.2's feeder, the locked
+       benches and ``equiv``
+   * - The tree stage's setup margin of 0.3 ns is the error of its estimate
+       against global route, not spare slack, so cells downsized there come
+       back at global route, and wire RC fitted to the extraction before
+       global route makes the estimate more optimistic still.
+     - high
+     - Downsizing runs only at the global-route stage, after its
+       design-rule rounds, on the fitted RC with 0.1 ns of setup margin and
+       15% on slew and capacitance. Earlier stages keep the platform's RC.
+     - the endpoint counts within 0.1 and 0.3 ns before and after, in the
+       power recovery record
+   * - The tree lever was bounded by slew alone, while the tile's port
+       paths, the top's balance to the tile's insertion window, the flat
+       budgets and the SRAM clock lead bind first, and a slower edge costs
+       clock-pin energy.
+     - high
+     - The tile sizes only its leaves and keeps its insertion within 1.08 to
+       1.18 ns and its earliest register no earlier than in release 1.2.
+       The top keeps its inner levels and its trunk step and is read
+       against the flat budgets at the tree stage.
+     - tile sign-off, the views' insertion, the flat timing check and hold
+       at the fast corner
+   * - Revision B cannot resize or add cells, and its patch sits on the
+       ``fifo_pop`` path and adds a path to ``armed``. Downsizing those cones
+       in revision A could leave revision B with a setup miss that no
+       metal-only repair can fix.
+     - high
+     - The top does not downsize. Revision A's slack at revision B's
+       registers is reported against release 1.2's, and revision B's ECO is
+       run on the new revision A before it is released.
+     - setup through the patch in revision B's whole run
+   * - A narrower tile widens the spine and leaves the die unchanged, since
+       the top's width follows from 2.5 times the height of the SRAM block
+       and the south strip, while its utilization falls.
+     - medium
+     - The die stays at 2,693.28 x 1,077.30 um and both utilization pending
+       rows carry the new figures.
+     - the floorplan check, placed and final

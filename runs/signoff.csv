@@ -1,16 +1,16 @@
 name,figure,value
-bsc_tile,cell_area_um2,105609
+bsc_tile,cell_area_um2,104294
 bsc_tile,core_area_um2,181498
 bsc_tile,die_area_um2,189565
 bsc_tile,excepted_endpoints,0
 bsc_tile,exceptions,1
-bsc_tile,hold_slack_ns,0.073081
+bsc_tile,hold_slack_ns,0.059305
 bsc_tile,period_ns,8.695
-bsc_tile,power_mw,11.2802
-bsc_tile,setup_slack_ns,0.014273
+bsc_tile,power_mw,10.5126
+bsc_tile,setup_slack_ns,0.274981
 bsc_tile,synth_cells,5540
 bsc_tile,timed_endpoints,5639
-bsc_tile,wire_length_um,426468
+bsc_tile,wire_length_um,426225
 bsc_top,bench_first_code_cycles,12
 bsc_top,bench_power_from_ns,43409
 bsc_top,bench_power_to_ns,124455

@@ -1,0 +1,163 @@
+Power recovery (release 1.3 layouts)
+====================================
+
+Release 1.2 was never worked for power. Its breakdown (see the record of
+the power breakdown) put 22% of the tile and 15% of the block in clock
+tree buffers, almost all ``sg13g2_buf_8``, and 4.78 mW of the block in SRAM
+input pins that only an access needs. This record covers the levers that
+were tried, what was kept, and the two items of release 1.2 that the new
+layout fixes. Trial figures at global route are estimates: typical
+Liberty, global-route parasitics and release 1.2's activity, which has no
+entry for a new cell.
+
+Feeder inputs
+-------------
+
+Each half of a feeder now holds its address, data and mask registers while
+the half is idle. The first version loaded them through enable
+multiplexers. Synthesis then gave the feeders about 6,100 um2 more, the
+floorplan widened each SRAM channel from 75.60 to 83.16 um and the die
+grew to 2,731.20 x 1,092.42 um. The version kept uses two clock gates a
+half (address, and data with mask), so the channels stay at 75.60 um
+(42,127 um2 each) and the die at 2,693.28 x 1,077.30 um. An RTL count of
+pin toggles on the top bench gives 0.57 mW of SRAM input-pin power in
+place of 4.73 mW (estimate).
+
+The new gates sit on the channels' gate taps beside the capture gates, and
+the builder gave the address registers behind them a shallower tree: at
+the tree stage they arrived 0.34 to 0.44 ns ahead of the capture
+registers and the slow-corner spread over both levels was 0.509 ns
+against the budget of 0.52. The tree stage now puts delay buffers in
+front of a gate whose registers are 0.2 ns or more early against the
+latest gate on its tap.
+
+.. list-table:: Tree stage with the new feeder (slow corner)
+   :header-rows: 1
+
+   * - tree
+     - gates chained
+     - spread
+     - latest arrival
+     - own cells at global route
+   * - no chains
+     - 0
+     - 0.509 ns
+     - 3.406 ns
+     - 25.50 mW
+   * - every early gate
+     - 81
+     - 0.206 ns
+     - 3.447 ns
+     - not read
+   * - gates 0.2 ns or more early (kept)
+     - 16
+     - 0.281 ns
+     - 3.483 ns
+     - 25.76 mW
+
+Top clock tree
+--------------
+
+On release 1.2's netlist the branch balance moved from extra ``buf_8``
+stages to chains of ``buf_2`` ahead of the leaf, and the 750 tree buffers
+that drive only register clock pins went to ``buf_4``. Repeaters every
+300 um left two trunk nets at 1.0 to 1.3 pF after global route, so the
+trunk keeps its 150 um step. A tree all on ``buf_4`` took the slow spread
+to 0.487 ns and the SRAM input hold at the fast corner to 0.024 ns before
+repair, and was dropped.
+
+.. list-table:: Release 1.2's netlist, top's own cells at the typical corner
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - new tree
+   * - clock group at global route
+     - 14.26 mW
+     - 10.15 mW
+   * - own cells at global route
+     - 30.57 mW
+     - 26.46 mW
+   * - spread at the tree, slow / fast
+     - 0.453 / 0.150 ns
+     - 0.279 / 0.130 ns
+   * - core_clk setup at global route, endpoints within 0.1 / 0.3 ns
+     - +0.090 ns, 1 / 6
+     - +0.170 ns, 0 / 4
+   * - revision B's 65 registers, setup / hold
+     - 1.421 / 0.274 ns
+     - 1.086 / 0.277 ns
+
+Tile clock tree and sizing
+--------------------------
+
+The tile's tree builder keeps ``buf_8`` everywhere, because a smaller
+buffer on an inner level moved the insertion of the timing views by 0.1
+to 0.3 ns, out of the 1.08 to 1.18 ns window to which the top balances.
+The global-route stage instead sizes the 122 leaf buffers that drive only
+clock pins: a leaf of up to six pins with an edge under 48 ps becomes
+``buf_2`` (56 of them), every other leaf ``buf_4``, and the branch to the
+late gates ``u_gate_t3`` and ``u_gate_t4`` gets ``buf_16``. The scan
+enable and reset trees are sized up where an edge is over 0.4 ns, since
+one ``buf_1`` on 204 fF cost 0.1 ns of setup on ``scan_en`` between global
+route and sign-off. Power recovery then runs on the fitted wire RC with
+0.1 ns of setup margin and 15% on slew and capacitance.
+
+.. list-table:: Tile trials from release 1.2's tree, 4 threads, sign-off timing and power
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - leaves on buf_4
+     - light leaves on buf_2 (kept)
+   * - power
+     - 11.28 mW
+     - 10.64 mW
+     - 10.51 mW
+   * - clock
+     - 2.56 mW
+     - 1.98 mW
+     - 1.86 mW
+   * - setup, slow
+     - +0.014 ns
+     - +0.221 ns
+     - +0.275 ns
+   * - hold, fast
+     - +0.073 ns
+     - +0.062 ns
+     - +0.059 ns
+   * - insertion of the views, slow
+     - 1.093 to 1.182 ns
+     - 1.120 to 1.175 ns
+     - 1.107 to 1.177 ns
+   * - earliest register against the mean, slow
+     - -0.043 ns
+     - -0.027 ns
+     - -0.039 ns
+   * - endpoints within 0.1 / 0.3 ns
+     - 26 / 97
+     - 0 / 3
+     - 0 / 2
+
+Every leaf on ``buf_2`` gave 10.50 mW but took the slow insertion to
+1.195 ns. Power recovery alone gave 0.04 mW (223 cells resized). In the
+top a recovery trial resized 937 cells, gave 30.58 against 30.57 mW and
+read -0.800 ns of setup after its design-rule round, so the top does not
+downsize.
+
+Spares and fanout
+-----------------
+
+The spares stage now legalizes the spare gates and ties with every other
+cell locked, within 100 x 20 um, and stops if any cell of the tree stage
+has moved, turned or gone (the case ``spares_moved_cell.sh`` shifts one
+cell by a site and sees the stage stop). The route stage repairs antennas
+on the global route in a session of its own, with 20% margin on the
+ratios, and splits every net that its diodes take over 8 loads into
+groups of at most 7 behind ``buf_4`` before detailed routing.
+
+A trial of both on release 1.2's tree (4 threads) split 8 nets before
+detailed routing, and the routed ECO's first round still split 12 nets
+(14 buffers) and sized one driver. Those nets had no diode on the global
+route and took 3 to 9 diodes in the antenna rounds after detailed
+routing, so a margin before routing does not reach them.
