@@ -6,7 +6,9 @@
 # A spare's output was left open in revision A's routing, so a held wire
 # can cover every access to it. The router then reports a short at that
 # spare, which is set aside, and the patch is mapped and routed again, up
-# to four times.
+# to eight times. With the spares legalized among locked cells, revision
+# A's wires cover more of their pins than before: the first run of release
+# 1.3's layout still had 3 shorts after four attempts (8, 6, 4, 3).
 
 set -euo pipefail
 
@@ -17,7 +19,7 @@ mkdir -p $folder
 exclude=$folder/excluded_spares.txt
 : > $exclude
 
-for attempt in 1 2 3 4; do
+for attempt in 1 2 3 4 5 6 7 8; do
     echo "revb: attempt $attempt, $(wc -l < $exclude) spares set aside"
     attempt_folder=$folder/attempt_$attempt
     rm -rf $attempt_folder
@@ -57,5 +59,5 @@ PYTHON
     fi
     echo "$blocked" | tee -a $exclude | sed 's/^/revb: set aside /'
 done
-echo "revb: no routable set of spares in four attempts"
+echo "revb: no routable set of spares in eight attempts"
 exit 1
