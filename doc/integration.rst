@@ -848,6 +848,72 @@ same in releases 1.0 and 1.1, all 774 registers lie on their sites
 (0.000 um at most, against 95% within 2 um and none beyond 10 um).
 
 
+Changes in the layouts of release 1.3
+-------------------------------------
+
+The layouts of release 1.3 draw less power with the same function, ports,
+latency, outline, pins and supply straps as release 1.2. The tile's
+layout was made by the flow of commit 6ae388d and the top's revision A by
+that of commit 820e426, and both were signed off by whole runs with
+``--record`` on that build. Release 1.3 is not yet declared, so these
+views are candidates until its clean ``make signoff``.
+
+.. list-table:: Power at the typical corner, on each level's own workload
+   :header-rows: 1
+
+   * - level
+     - release 1.2
+     - release 1.3
+   * - ``bsc_tile``
+     - 11.28 mW
+     - 10.51 mW
+   * - ``bsc_top``, tiles and SRAMs included
+     - 91.47 mW
+     - 77.80 mW
+   * - of which the SRAMs' access energy on ``A_CLK``
+     - 10.89 mW
+     - 10.89 mW
+   * - of which the SRAMs' input pins
+     - 4.78 mW
+     - 0.63 mW
+
+The static drop of the block at that power is 0.334% on VDD and 0.341% on
+VSS (tile 0.079% and 0.089%, top 0.255% and 0.251%), against 3%.
+
+.. list-table:: View changes against release 1.2
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - view
+     - level
+     - change and reason
+   * - LEF
+     - tile
+     - Same outline, obstructions and pins. Five antenna figures differ,
+       because the tile's routes changed with its resized clock leaves.
+   * - Liberty
+     - tile
+     - The clock-tree arcs move by up to 14 ps (slow corner, rise 1.107 to
+       1.177 ns). Input setup arcs move by up to 0.40 ns (``col_inc``
+       later, ``core_rst_n`` 1.39 ns earlier with its larger reset tree
+       buffers) and clock-to-output arcs by up to 68 ps, all within the
+       port budgets of the specification.
+   * - LEF
+     - top, revision A
+     - Same outline, obstructions and pins. Six antenna figures of pins
+       differ with the new routes.
+   * - Liberty
+     - top, revision A
+     - The ``core_clk`` clock-tree arcs at the slow corner run from 2.375 to
+       3.559 ns (2.151 to 3.384 ns in release 1.2), because the tree
+       balances its branches with ``buf_2`` chains and the feeders' gated
+       registers with delay buffers. Input setup and hold arcs move by up
+       to 0.67 ns at the slow corner. ``code_data[12]``'s clock-to-output
+       arc is 1.67 ns longer (5.18 ns at the slow corner), because its
+       register now ends the chain of ``scan_out[6]`` and drives the 930 um
+       wire to that pin as well. It meets its output budget with 2.89 ns
+       to spare.
+
 Changes since release 1.1
 -------------------------
 

@@ -262,7 +262,7 @@ tap's branch is measured by the mean arrival at its registers, a tile's
 branch by its clock pin plus the insertion of the tile's own tree, and an
 SRAM branch by its pins plus the 1 ns lead. The tile's insertion is read
 from its Liberty view (1.08 to 1.18 ns at the slow corner and 0.47 to
-0.50 ns at the fast one), and the tree aims the midpoint at the mean of the
+0.51 ns at the fast one), and the tree aims the midpoint at the mean of the
 top's registers. The short branches near the port therefore carry the
 longest chains, up to 25 buffers in the spine.
 
@@ -793,8 +793,10 @@ every input but ``A_CLK`` held.
      - 91.470
 
 Each lever is taken only where this breakdown shows a saving. The savings
-below are estimates made before the layouts were redone, and the run records
-give the measured figures.
+below are estimates made before the layouts were redone. The first layouts
+of release 1.3 measured 10.513 mW for the tile and 77.798 mW for the block
+(the run record of the power breakdown, section Release 1.3 layouts), so
+the block's target is met and the tile's is missed by 0.36 mW.
 
 .. list-table:: Levers
    :header-rows: 1
@@ -912,8 +914,17 @@ The flip-flops go in before the chains are stitched, so that they join the
 core chains and the clock tree. The gates go in after the tree, because the
 tree's stage removes every buffer without a load, and they are
 ``dont_touch`` from then on. The flip-flops stay free, since the tree and
-the hold repair must reach them. The final stage counts the spares again on
+the hold repair must reach them. The gates and their ties are legalized
+with every other cell locked, within 100 x 20 um of their cluster, and
+the stage stops if any cell of the tree stage has moved, so that no tree
+buffer shifts under its branch. The final stage counts the spares again on
 the routed database. Their area counts in the utilization.
+
+Spares set into the leftover sites of a dense region are easily covered by
+the router: on release 1.3's first layout, revision A's Metal2 wires cover a
+pin of 97 of the 320 spares, six of them in the decoder's cluster, and
+revision B's ECO could not use that cluster. Revision A's route must
+therefore leave the spares' pins reachable.
 
 
 Utilization

@@ -74,3 +74,84 @@ pins being the buffers' own inputs. The SRAM input pins draw 4.8 mW, a
 third of what the eight macros draw, although only a read or a write needs
 them: the feeders load every half's address, data and mask each cycle.
 Leakage is under 0.01 mW at both levels.
+
+Release 1.3 layouts
+-------------------
+
+Run on this build's whole sign-off runs with ``--record``: the tile of
+commit 6ae388d and revision A of commit 820e426 (the tile's figures also
+come out of ``make power-tile``; the top's breakdown was run by hand with
+the same two commands, because its whole run was made by the ``--record``
+run and not by ``make top-signoff``). Both sums equal the sign-off figures
+to 0.1 uW ([tile](excerpts/power_1_3_tile.txt), [top](excerpts/power_1_3_top.txt)).
+
+.. list-table:: Power at the typical corner, mW, release 1.2 against 1.3
+   :header-rows: 1
+
+   * - group
+     - line
+     - tile 1.2
+     - tile 1.3
+     - block 1.2
+     - block 1.3
+   * - clock network
+     - tree buffers
+     - 2.531
+     - 1.836
+     - 13.725
+     - 9.100
+   * -
+     - clock gates
+     - 0.025
+     - 0.026
+     - 0.173
+     - 0.217
+   * -
+     - flip-flop clock pins
+     - 2.846
+     - 2.824
+     - 7.367
+     - 6.170
+   * - registers
+     - data and outputs
+     - 3.416
+     - 3.413
+     - 4.813
+     - 4.564
+   * - combinational
+     -
+     - 2.461
+     - 2.414
+     - 4.602
+     - 4.180
+   * - macros
+     - SRAM access (``A_CLK``)
+     -
+     -
+     - 10.891
+     - 10.891
+   * -
+     - SRAM input pins
+     -
+     -
+     - 4.779
+     - 0.625
+   * -
+     - four tiles
+     -
+     -
+     - 45.121
+     - 42.050
+   * - total
+     -
+     - 11.280
+     - 10.513
+     - 91.470
+     - 77.798
+
+The SRAMs' access energy is the same to the microwatt, as it must be with
+the same reads and writes. The top's clock nets went from 1,665 ``buf_8``
+to 596 ``buf_8``, 776 ``buf_4`` and 390 ``buf_2``, with 21.0 pF of pins in
+place of 26.2 pF. The feeders' 344 address, data and mask registers now
+sit behind their gates and account for most of the 1.20 mW less in the
+top's flip-flop clock pins.

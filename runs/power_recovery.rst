@@ -161,3 +161,75 @@ detailed routing, and the routed ECO's first round still split 12 nets
 (14 buffers) and sized one driver. Those nets had no diode on the global
 route and took 3 to 9 diodes in the antenna rounds after detailed
 routing, so a margin before routing does not reach them.
+
+The layouts
+-----------
+
+The tile was laid out again by the flow of commit 6ae388d and the top's
+revision A by that of commit 820e426, in one build at 8 threads. Both were
+judged by whole runs with ``--record``.
+
+.. list-table:: Release 1.2 against the new layouts
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 layouts
+   * - tile power
+     - 11.280 mW
+     - 10.513 mW
+   * - tile setup / hold
+     - +0.014 / +0.073 ns
+     - +0.275 / +0.059 ns
+   * - tile utilization
+     - 58.2%
+     - 57.5%
+   * - block power
+     - 91.470 mW
+     - 77.798 mW
+   * - top setup / hold (sign-off)
+     - +0.238 / +0.031 ns
+     - +0.258 / +0.046 ns
+   * - flat spread, slow corner
+     - 0.548 ns
+     - 0.470 ns
+   * - spread at the tree stage, slow corner
+     - 0.453 ns
+     - 0.331 ns
+   * - routed ECO of revision A
+     - 29 cells
+     - 21 cells
+   * - top utilization, routed
+     - 43.9%
+     - 42.8%
+
+The spares stage moved none of the 16,798 cells of the tree stage, and its
+farthest gate sits 64.7 um from its flip-flop. The route stage split 3 nets
+before detailed routing, and 14 nets were still over 8 loads after its
+antenna rounds. The routed ECO then added 16 fanout buffers, sized 3
+drivers and added 1 slew and 1 hold buffer::
+
+    top: eco round 1, by class: sized 3, other 1, eco_fanout 15, hold 1
+    top: eco round 2, by class: eco_fanout 1
+
+Revision B on the new revision A
+--------------------------------
+
+The logic patch came out as in release 1.2 (9 gates, 2 moved pins, one
+gate bypassed). The first routing attempt, on the decoder's cluster,
+left 8 shorts on Metal2, each between a wire of revision A and the access
+to a spare's pin. The stage sets such spares aside and maps again; it was
+raised from four attempts to eight, and the seventh routed clean with 14
+spares and 37 touched nets (18,190 untouched nets unchanged). Those spares
+lie 200 to 250 um from the decoder, and the final stage read::
+
+    revb: slow setup, -0.980 ns to u_pkt_decoder/head_payload[28]$_DFFE_PN0P_/D
+
+In release 1.2 the spares were legalized with every cell movable, which
+cleared room around each cluster. Legalized among locked cells, they take
+the free sites of a dense region and revision A's router runs over their
+pins. A script that reads revision A's DEF (``flow/top/eco_pin_access.py``)
+finds a covered pin on 97 of the 320 spares, six of them in the decoder's
+cluster. It is not yet part of the flow. The fix is in revision A: its
+route must leave the spares' pins reachable, and revision A and B must be
+made again before release 1.3.

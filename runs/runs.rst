@@ -308,6 +308,42 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - unchanged
+   * - :doc:`power_breakdown`, release 1.2 (tile and revision A)
+     - d67ac7c
+     - breakdown stage on the release runs of 48dbd69: tile 11.280 mW, block 91.470 mW, both equal to sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+   * - :doc:`power_recovery`, tile of release 1.3
+     - 6ae388d
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed; then ``make tile-signoff``: SIGNOFF PASS, 29 passed; 10.513 mW
+     - +0.275
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - cells 104,294 (57.5%)
+   * - :doc:`power_recovery`, top revision A of release 1.3
+     - 820e426
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open; 77.798 mW; flat spread 0.470 ns; routed ECO 21 cells
+     - +0.258
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - routed 42.8%
+   * - :doc:`power_recovery`, revision B on release 1.3's revision A
+     - 156319b
+     - metal-only ECO routed clean at the seventh spare set (14 spares, 37 nets), final stage -0.980 ns at ``head_payload``; not released
+     - -0.980 at the patch
+     - not read
+     - +0.744 at the patch
+     - n/a
+     - 0
+     - unchanged
 
 The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
 empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts

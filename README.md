@@ -11,6 +11,18 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
+Release 1.2 is the design of commit 48dbd69 and is still the released
+design. Work towards release 1.3, which lowers the power of both levels
+without a change of function, latency or port behavior, has laid out the
+tile and the top's revision A again and signed both off by whole runs with
+`--record`, but revision B could not yet be made from the new revision A
+within its timing, so release 1.3 is **not declared**. Its clean `make
+signoff` and its `--release` runs have not been run. The section
+[Release 1.3, in progress](#release-13-in-progress) gives its figures.
+Releases 1.2, 1.1 and 1.0 are still built from their own commits: check
+out 48dbd69, b11ca5c or e5e648d and run `make signoff` there. Their figures
+stay in the [runs table](runs/runs.rst).
+
 Release 1.2 is the design of commit 48dbd69. Its top comes in two
 revisions with the same pins, outline and supplies: revision A is release
 1.1's design laid out again with 320 spare cells, and revision B adds the
@@ -65,14 +77,65 @@ whose pins the ECO changed, none of them a clock net. The open items are:
 - The routed ECO changed 29 cells (5 in release 1.1), 16 of them buffers
   for nets that diodes had taken over the fanout limit.
 
-Releases 1.1 and 1.0 are still built from their own commits: check out
-b11ca5c or e5e648d and run `make signoff` there. Their figures stay in the
-[runs table](runs/runs.rst).
+
+## Release 1.3, in progress
+
+The layouts below were made by the flows of commits 6ae388d (tile) and
+820e426 (top, revision A) in one build and judged by whole `signoff` runs
+with `--record` ([tile excerpt](runs/excerpts/tile_signoff_1_3.txt)). The
+[power recovery record](runs/power_recovery.rst) gives the levers and the
+trials, and the [breakdown record](runs/power_breakdown.rst) the power by
+group.
+
+| level and group, typical corner | release 1.2 | release 1.3 | target |
+|---|---|---|---|
+| tile, total | 11.280 mW | 10.513 mW | at most 10.15 mW (missed) |
+| tile, clock tree buffers | 2.531 mW | 1.836 mW | |
+| tile, flip-flop clock pins | 2.846 mW | 2.824 mW | |
+| tile, registers' data and outputs | 3.416 mW | 3.413 mW | |
+| tile, combinational logic | 2.461 mW | 2.414 mW | |
+| block, total | 91.470 mW | 77.798 mW | at most 84.2 mW (met) |
+| block, clock tree buffers and gates | 13.898 mW | 9.317 mW | |
+| block, flip-flop clock pins | 7.367 mW | 6.170 mW | |
+| block, registers and combinational logic | 9.415 mW | 8.744 mW | |
+| block, SRAM access on `A_CLK` | 10.891 mW | 10.891 mW | stated |
+| block, SRAM input pins | 4.779 mW | 0.625 mW | |
+| block, four tiles at their own run's power | 45.121 mW | 42.050 mW | |
+
+| target | required | release 1.3 layouts |
+|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record run: 28 passed) |
+| tile setup and hold | slack >= 0 | +0.275 ns, +0.059 ns |
+| tile utilization | 58% | 57.5% (within the floorplan check's 1 point) |
+| tile insertion, slow corner | 1.08 to 1.18 ns | 1.107 to 1.177 ns (rise) |
+| bit-sliced registers | at least 95% within 2 um, none beyond 10 um | 100% of 774, largest 0.000 um |
+| top revision A sign-off | open only on the die-area goal | SIGNOFF OPEN, 30 passed, die-area goal open |
+| top setup and hold, revision A | slack >= 0 | +0.258 ns, +0.046 ns |
+| flat timing, revision A | slack >= 0 | setup +0.258 ns, hold +0.040 ns, both modes and corners |
+| flat `core_clk` spread, slow corner | at most 0.52 ns | 0.470 ns (0.548 ns in release 1.2) |
+| flat latest arrival and level offset | at most 4.0 ns, 0.10 ns | 3.762 ns, -0.012 ns |
+| static IR drop, tile plus top | at most 3% | 0.344% |
+| spares moved by their own stage | none but the spares | none of the 16,798 cells of the tree stage |
+| routed ECO of revision A | about ten cells | 21 cells (missed): 16 fanout buffers for nets that the diodes after detailed routing took over 8 loads, 3 drivers sized, 1 slew buffer, 1 hold buffer |
+| top utilization | 52% | 42.8% routed, 36.5% placed (pending) |
+| revision B by metal-only ECO | `frozen` passed, setup >= 0 | routed with 0 violations at the seventh spare set, but -0.980 ns of setup at the decoder's `head_payload` (missed, see below) |
+| first code, refresh | at most 14, 280 cycles | 12, 267 (top sign-off, bench and gate simulation) |
+
+Revision B's ECO found the same patch as in release 1.2 (9 gates, 2 moved
+pins), but the decoder's cluster of spares could not be wired: revision
+A's Metal2 wires cover the pins of most of its gates. The spares stage of
+release 1.3 legalizes the spares among locked cells, so they sit in the
+leftover sites of a dense region, where the router then ran its wires over
+them. Each attempt set the shorted spares aside, and the seventh set routed
+clean with gates 200 to 250 um away, which cost 0.98 ns on the `fifo_pop`
+path. The fix is in revision A's route: the spares' pins must stay
+reachable, and revision A must be routed again before it can be released.
 
 ## Targets
 
-Every figure comes from the clean `make signoff` of commit 48dbd69 or from
-the release runs on its build, unless the row names another run. The
+This table is release 1.2's. Every figure comes from the clean `make
+signoff` of commit 48dbd69 or from the release runs on its build, unless
+the row names another run. The
 [runs table](runs/runs.rst) lists them. "Sign-off" is the whole
 `signoff run` of that level inside `make signoff`; revision A and B are the
 top's two revisions.
@@ -130,6 +193,20 @@ top's two revisions.
 
 ## What is closed
 
+Release 1.3 so far:
+
+- The power breakdown stage (`make power-breakdown`), run on release 1.2
+  and on the new layouts, and the power budget in the
+  [specification](doc/specification.rst), section Power budget.
+- The block at 77.80 mW against its target of 84.2 mW, from the feeders'
+  clock-gated SRAM inputs, the top's smaller tree and the tile's lighter
+  leaves, with the tile signed off (SIGNOFF PASS) and revision A open only
+  on the die-area goal.
+- The flat `core_clk` spread back within its budget (0.470 ns), with the
+  spares stage proven to move no other cell.
+
+Release 1.2:
+
 - The specification, the interface and the review table; the RTL of both
   levels at full size; the reference model and the self-checking benches
   of both levels, with mutants and coverage above their bars; revision B's
@@ -153,17 +230,26 @@ top's two revisions.
 
 ## What is open
 
+- Revision B on release 1.3's revision A misses setup by 0.98 ns, because
+  revision A's wires cover the pins of the decoder's spares and the ECO
+  had to use spares 200 to 250 um away. Revision A's route must keep the
+  spares' pins reachable and be run again, then revision B made again, the
+  whole runs repeated with `--record`, and release 1.3 declared from a
+  clean `make signoff` with its `--release` runs.
+- The tile's power, 10.513 mW against 10.15 mW. Its clock leaves and power
+  recovery were run, and holding idle registers was estimated at under
+  0.1 mW and not run. The inner tree levels would take the tile's insertion
+  out of its window, and what is left is mostly the flip-flops' own clock
+  and data energy (6.24 mW) and the scan data pins (about 0.73 mW,
+  estimate), whose gating would need 7% more cell area than the outline
+  holds.
+- The routed ECO of revision A, 21 cells against about ten: the split
+  before detailed routing takes only the nets that the diodes on the global
+  route push over 8 loads, while 14 nets took 3 to 9 diodes only in the
+  antenna rounds after detailed routing.
 - The top's die area and utilization, in the table above and in
-  `signoff/pending`. Three outlines were placed and routed globally, and
-  the arithmetic of the record shows no outline within the goal that gives
-  the spine and the south strip the tracks that they need beside the SRAM
-  block. The area-recovery budget in the [outline record](runs/top_outline.rst),
-  computed and reviewed but not run, shows no lever that closes either item.
-- The flat `core_clk` spread at the slow corner, 28 ps over its budget,
-  caused by the spares stage's legalization; its fix needs a new layout.
-- The routed ECO of revision A took 29 cells where about ten were aimed
-  at; the nets that the route stage's diodes take over 8 loads need a
-  fanout margin before detailed routing, which was not run.
+  `signoff/pending`, as in release 1.2. The area-recovery budget in the
+  [outline record](runs/top_outline.rst) shows no lever that closes either.
 
 ## RTL freeze
 
@@ -204,8 +290,10 @@ revision A, listed in the integration notes), `make revb-function`
 (revision B's RTL and bench, patched in `build/revb/src`, under the same
 function checks), `make revb-gds` (revision B by the metal-only ECO on
 revision A's routed top, to GDS), `make views-revb`, `make top-signoff`,
-`make revb-signoff`, `make own-checks` (the project's own scripts) and
-`make signoff`, which runs all of them.
+`make revb-signoff`, `make power-breakdown` (each level's sign-off power
+by group, unit, drive strength and clock-net capacitance, from its whole
+sign-off run), `make own-checks` (the project's own scripts, among them the
+feeder's idle-pin check) and `make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. On a clean clone `make signoff` takes between two and
 three hours at 8 threads. The release runs are `signoff run
