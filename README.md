@@ -115,6 +115,7 @@ group.
 | flat `core_clk` spread, slow corner | at most 0.52 ns | 0.470 ns (0.548 ns in release 1.2) |
 | flat latest arrival and level offset | at most 4.0 ns, 0.10 ns | 3.762 ns, -0.012 ns |
 | static IR drop, tile plus top | at most 3% | 0.344% |
+| own checks on the tile and revision A | pass | 11 of 11: xcheck, feeder idle pins, scan shift of the tile and the top, flat timing in both modes and corners, TopMetal2 spacing of both levels, IR sum; own check cases 0 unexpected |
 | spares moved by their own stage | none but the spares | none of the 16,798 cells of the tree stage |
 | routed ECO of revision A | about ten cells | 21 cells (missed): 16 fanout buffers for nets that the diodes after detailed routing took over 8 loads, 3 drivers sized, 1 slew buffer, 1 hold buffer |
 | top utilization | 52% | 42.8% routed, 36.5% placed (pending) |
