@@ -225,6 +225,18 @@ lie 200 to 250 um from the decoder, and the final stage read::
 
     revb: slow setup, -0.980 ns to u_pkt_decoder/head_payload[28]$_DFFE_PN0P_/D
 
+A whole sign-off run of that revision B (without ``--record``) failed
+``slack`` on the same path (26 of 9,505 endpoints) and ``frozen`` on one
+change above Metal4: the ECO took out the old wire of the touched net
+``fabric_rst_synced_n`` with a Via4 that joined it to Metal5::
+
+    fail layer/Via4: 1 changes: fabric_rst_synced_n (Via4_YX gone from 784.8 23.52)
+
+Its function checks, ``rtl``, ``power`` and ``ir`` errored, because the
+patched sources had been moved out of the build folder by hand before the
+run, and its views were not committed, so ``rebuilt`` failed too. It was
+not run again.
+
 In release 1.2 the spares were legalized with every cell movable, which
 cleared room around each cluster. Legalized among locked cells, they take
 the free sites of a dense region and revision A's router runs over their
