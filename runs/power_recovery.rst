@@ -215,8 +215,11 @@ drivers and added 1 slew and 1 hold buffer::
 Revision B on the new revision A
 --------------------------------
 
-The logic patch came out as in release 1.2 (9 gates, 2 moved pins, one
-gate bypassed). The first routing attempt, on the decoder's cluster,
+Revision A itself leaves revision B more room than before: at the 65
+registers whose logic the patch changes, read on the final databases with
+their extracted parasitics, setup is +1.128 ns (release 1.2: +0.764 ns)
+and hold +0.265 ns (+0.266 ns). The logic patch came out as in release 1.2
+(9 gates, 2 moved pins, one gate bypassed). The first routing attempt, on the decoder's cluster,
 left 8 shorts on Metal2, each between a wire of revision A and the access
 to a spare's pin. The stage sets such spares aside and maps again; it was
 raised from four attempts to eight, and the seventh routed clean with 14

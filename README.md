@@ -119,6 +119,7 @@ group.
 | spares moved by their own stage | none but the spares | none of the 16,798 cells of the tree stage |
 | routed ECO of revision A | about ten cells | 21 cells (missed): 16 fanout buffers for nets that the diodes after detailed routing took over 8 loads, 3 drivers sized, 1 slew buffer, 1 hold buffer |
 | top utilization | 52% | 42.8% routed, 36.5% placed (pending) |
+| revision A's slack at revision B's 65 registers | not below release 1.2's | setup +1.128 ns (release 1.2: +0.764 ns), hold +0.265 ns (+0.266 ns), final parasitics |
 | revision B by metal-only ECO | `frozen` passed, setup >= 0 | routed with 0 violations at the seventh spare set, but -0.980 ns of setup at the decoder's `head_payload` (26 endpoints) and `frozen` failed on one Via4 of `fabric_rst_synced_n` removed with its old wire (missed, see below) |
 | first code, refresh | at most 14, 280 cycles | 12, 267 (top sign-off, bench and gate simulation) |
 
