@@ -23,8 +23,7 @@ Releases 1.2, 1.1 and 1.0 are still built from their own commits: check
 out 48dbd69, b11ca5c or e5e648d and run `make signoff` there. Their figures
 stay in the [runs table](runs/runs.rst).
 
-Release 1.2 is the design of commit 48dbd69. Its top comes in two
-revisions with the same pins, outline and supplies: revision A is release
+Release 1.2's top comes in two revisions with the same pins, outline and supplies: revision A is release
 1.1's design laid out again with 320 spare cells, and revision B adds the
 ABORT command (opcode 6) to revision A's routed top as a metal-only ECO
 wired from those spares. One `make signoff` of that commit, in a fresh
@@ -125,7 +124,7 @@ group.
 
 Revision B's ECO found the same patch as in release 1.2 (9 gates, 2 moved
 pins), but the decoder's cluster of spares could not be wired: revision
-A's Metal2 wires cover the pins of most of its gates. The spares stage of
+A's Metal2 wires cover a pin of six of its gates. The spares stage of
 release 1.3 legalizes the spares among locked cells, so they sit in the
 leftover sites of a dense region, where the router then ran its wires over
 them. Each attempt set the shorted spares aside, and the seventh set routed
