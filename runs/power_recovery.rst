@@ -248,3 +248,12 @@ finds a covered pin on 97 of the 320 spares, six of them in the decoder's
 cluster. It is not yet part of the flow. The fix is in revision A: its
 route must leave the spares' pins reachable, and revision A and B must be
 made again before release 1.3.
+
+A first try at that fix, in a clone of this build and not in the flow,
+put a Metal2 keep-out over each of the 320 open spare outputs (the pin's
+box widened by 0.2 um) for the detailed route and took it away after the
+antenna rounds. The detailed route did not converge: 656 violations after
+its sixth iteration, where revision A's own route had 21, so it was
+stopped after an hour and nothing was measured. The keep-outs, as wide as
+a pin's whole height, also close the Metal2 tracks that the neighbouring
+cells' pins need.
