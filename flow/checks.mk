@@ -9,7 +9,7 @@ CHECKS_STA := timeout 3600 sta -threads 3 -no_init -no_splash -exit
 CHECKS_FLAT := check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
 CHECKS_FLAT_REVB := check-flat-revb-func-slow check-flat-revb-func-fast check-flat-revb-shift-slow check-flat-revb-shift-fast
 OWN_CHECKS := check-xcheck check-feeder-idle check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir \
-	check-scan-revb $(CHECKS_FLAT_REVB)
+	check-spare-access check-scan-revb $(CHECKS_FLAT_REVB)
 
 .PHONY: own-checks own-checks-cases $(OWN_CHECKS)
 
@@ -80,6 +80,13 @@ check-ir:
 	@echo "check: IR drop sum"
 	@$(PYTHON_EXE) flow/checks/ir_sum.py
 
+# Spare gates of revision A whose pins its wires leave no Metal2 access to
+check-spare-access:
+	@echo "check: spare access, top"
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 flow/top/eco_pin_access.py --check build/top/6_final.def \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $(CHECKS_BUILD)/spare_access.txt
+
 # Bad inputs
 # Each case must fail its check. The TopMetal2 case also runs a good input,
 # and passes only when the good one passes and the bad one fails.
@@ -92,7 +99,7 @@ own-checks-cases:
 		"tests/cases/views_max_below_min.sh" \
 		"tests/cases/lef_antenna_undriven_output.sh" "tests/cases/eco_route_moved_wire.sh" \
 		"tests/cases/power_breakdown_off_total.sh" "tests/cases/power_breakdown_unannotated.sh" \
-		"tests/cases/spares_moved_cell.sh" \
+		"tests/cases/spares_moved_cell.sh" "tests/cases/spare_access_covered.sh" \
 		"$(PYTHON_EXE) tests/cases/eco_logic_window_mismatch.py" \
 		"$(PYTHON_EXE) flow/checks/ir_sum.py --top tests/cases/ir_sum_no_figure.json" \
 		"$(PYTHON_EXE) flow/checks/ir_sum.py --top tests/cases/ir_sum_over.json"; do \

@@ -84,7 +84,7 @@ revb-gds: $(REVB_BUILD)/6_final.gds
 revb-signoff: $(REVB_BUILD)/reports/signoff.txt
 
 $(REVB_BUILD)/stamps/connect.sha: $(REVB_BUILD)/logic_patch.json build/top/6_final.odb build/top/6_final.def flow/top/eco_spares.tcl \
-	flow/top/eco_revb.sh flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/top/load.tcl
+	flow/top/eco_revb.sh flow/top/eco_pin_access.py flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/top/load.tcl
 $(REVB_BUILD)/stamps/final.sha: $(REVB_BUILD)/5_2_eco_route.odb flow/top/eco_final.tcl flow/top/spare_report.tcl \
 	flow/common/layer_rc.tcl $(REVB_BACK)
 $(REVB_BUILD)/stamps/gds.sha: $(REVB_BUILD)/6_final.def flow/top/gds_check.py

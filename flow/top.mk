@@ -74,10 +74,12 @@ $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_
 $(TOP_BUILD)/stamps/spares.sha: $(TOP_BUILD)/4_2_cts.odb flow/top/spares.tcl flow/top/spare_report.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/antenna.sha: $(TOP_BUILD)/4_3_spares.odb flow/top/antenna.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_4_antenna.odb flow/top/global_route.tcl flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl flow/top/route_prepare.tcl flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl flow/top/route_prepare.tcl flow/top/spare_keepouts.tcl \
+	flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco2.sha: $(TOP_BUILD)/5_3_eco.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/final.tcl flow/top/spare_report.tcl flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/final.tcl flow/top/spare_report.tcl flow/top/spare_keepouts.tcl \
+	flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/6_final.def flow/top/gds_check.py
 $(TOP_BUILD)/stamps/image.sha: $(TOP_BUILD)/6_final.def flow/common/layout_image.py
 $(TOP_BUILD)/stamps/signoff.sha: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds signoff/bsc_top.toml signoff/bsc_top.limits.toml \

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Spare cells whose pins revision A's Metal2 wires cover.
 
-usage: eco_pin_access.py DEF CELL_LEF > spares.txt
+usage: eco_pin_access.py [--check] DEF CELL_LEF > spares.txt
 
 A spare pin is reached through a Via1 on a Metal2 track that crosses its
 Metal1 shape. A track is taken where a wire of another net runs along it
 over most of the pin, or beside it closer than the spacing. A spare with a
-signal pin on which every track is taken is listed.
+signal pin on which every track is taken is listed. With --check, the
+script is the spare access check of the routed top: it exits 1 when any
+spare is listed. A DEF or LEF that it cannot read exits 2.
 """
 import re
 import sys
@@ -16,12 +18,18 @@ from collections import defaultdict
 REACH = 0.10 + 0.21
 COVER = 0.8
 
-def_path, lef_path = sys.argv[1:3]
+arguments = sys.argv[1:]
+check = "--check" in arguments
+arguments = [argument for argument in arguments if argument != "--check"]
+if len(arguments) != 2:
+    print(__doc__, file=sys.stderr)
+    sys.exit(2)
+def_path, lef_path = arguments
 
 
 def fail(message):
     print(f"eco_pin_access: {message}", file=sys.stderr)
-    sys.exit(1)
+    sys.exit(2)
 
 
 # Metal1 pin shapes of each cell
@@ -142,3 +150,7 @@ for name, (master, x, y, orient) in sorted(spares.items()):
 for name in blocked:
     print(name)
 print(f"eco_pin_access: {len(blocked)} of {len(spares)} spares with a covered pin", file=sys.stderr)
+if check:
+    verdict = "FAIL" if blocked else "PASS"
+    print(f"{verdict} spare access: {len(blocked)} of {len(spares)} spares with a covered pin", file=sys.stderr)
+    sys.exit(1 if blocked else 0)

@@ -18,6 +18,13 @@ folder=$3
 mkdir -p $folder
 exclude=$folder/excluded_spares.txt
 : > $exclude
+start_def=${start%.odb}.def
+test -f $start_def || { echo "revb: no DEF $start_def beside the start database"; exit 1; }
+status=0
+python3 flow/top/eco_pin_access.py $start_def ${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    > $exclude || status=$?
+test $status -eq 0 || { echo "revb: the spare access script failed on $start_def"; exit 1; }
+sed 's/^/revb: covered in revision A, set aside: /' $exclude
 
 for attempt in 1 2 3 4 5 6 7 8; do
     echo "revb: attempt $attempt, $(wc -l < $exclude) spares set aside"

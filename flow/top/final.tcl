@@ -3,6 +3,7 @@
 source flow/top/load.tcl
 source flow/common/reports.tcl
 source flow/top/spare_report.tcl
+source flow/top/spare_keepouts.tcl
 
 read_db $build/5_4_eco.odb
 read_top_corners
@@ -10,6 +11,17 @@ set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc
 set_propagated_clock [all_clocks]
 read_corner_rc flow/common/layer_rc.tcl {slow 1.12 fast 0.88}
+
+# Spare keep-outs
+# The route stage's keep-outs held one Metal2 track over each spare output
+# through detailed routing and the routed ECO; the final database has none,
+# so that revision B's ECO can wire there.
+set keepout_count [llength [spare_keepout_insts]]
+set removed [spare_keepouts_remove]
+if {$removed != $keepout_count} {
+    error "final: $removed spare keep-outs taken away, $keepout_count expected"
+}
+puts "top: $removed spare keep-outs taken away"
 
 # Fill
 # Plain fill only: the kit's decap cells can break M1.b.

@@ -1,6 +1,7 @@
 # bsc_top antennas and fanout on the global route, ahead of detailed routing
 
 source flow/top/load.tcl
+source flow/top/spare_keepouts.tcl
 
 read_db $build/5_1_grt.odb
 read_top_corners
@@ -110,6 +111,10 @@ foreach inst $locked {
 check_placement -verbose
 connect_supplies
 global_route -end_incremental -allow_congestion
+
+# Spare outputs kept reachable (spare_keepouts.tcl)
+lassign [spare_keepouts_create] kept off_track
+puts "top: $kept spare outputs hold a Metal2 track ($off_track of them off the track grid)"
 
 file mkdir $build/objects
 write_db $build/objects/5_2_route_prepared.odb
