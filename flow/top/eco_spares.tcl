@@ -219,6 +219,97 @@ foreach gate $gates {
     }
 }
 
+# Nets on the frozen layers
+# The ECO route stays on Metal2 to Metal4, and sign-off's frozen check
+# holds Via4 and everything above as in revision A. A touched net whose
+# revision A wiring reaches Via4 or Metal5 would lose those shapes when it
+# is routed again (in release 1.3's first layout, fabric_rst_synced_n had
+# two Via4 and three Metal5 shapes). A patch input on such a net taps
+# instead the nearest buffered copy of it (a net behind one or more
+# non-inverting buffers) that stays below Via4: the same signal, so the
+# patch's logic is unchanged. A copy further than 150 um from the gate is
+# not taken, since its wire would cost more than the frozen check gains;
+# the net is then kept and reported.
+set frozen_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+proc frozen_wiring {net} {
+    global frozen_layers
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set name [[$decoder getTechVia] getName]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set name [[$decoder getVia] getName]
+        } elseif {[$decoder getLayer] ne "NULL"} {
+            set name [[$decoder getLayer] getName]
+        } else {
+            continue
+        }
+        foreach layer $frozen_layers {
+            if {[string match ${layer}* $name]} {
+                return 1
+            }
+        }
+    }
+}
+proc buffered_copies {net} {
+    set copies {}
+    set front [list $net]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+                set copy [[$inst findITerm X] getNet]
+                if {$copy eq "NULL" || [$copy getSigType] ne "SIGNAL" || [$copy isSpecial]} continue
+                lappend copies $copy
+                lappend next $copy
+            }
+        }
+        set front $next
+    }
+    return $copies
+}
+set tapped {}
+foreach gate $gates {
+    set inst [dict get $chosen [dict get $gate name]]
+    lassign [$inst getLocation] x y
+    dict for {pin net_name} [dict get $gate inputs] {
+        set net [find_net $net_name]
+        if {$net eq "" || ![frozen_wiring $net]} continue
+        set best ""
+        set best_distance 1e18
+        foreach copy [buffered_copies $net] {
+            if {[frozen_wiring $copy]} continue
+            foreach iterm [$copy getITerms] {
+                lassign [iterm_xy $iterm] copy_x copy_y
+                set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $copy
+                }
+            }
+        }
+        if {$best eq "" || $best_distance > 150 * $dbu} {
+            puts "eco: $net_name has wiring on Via4 or above and no buffered copy below it within 150 um; frozen will fail"
+            continue
+        }
+        dict set tapped "[dict get $gate name]/$pin" [$best getName]
+        puts [format "eco: %s/%s taps %s, a buffered copy of %s, which has wiring on Via4 or above (%.1f um away)" \
+            [dict get $gate name] $pin [$best getName] $net_name [expr {$best_distance / double($dbu)}]]
+    }
+}
+
 # Rewire
 # Spare inputs leave their ties, the outputs get the patch's new nets, and
 # the moved pins leave their nets for the new ones. Every net that gains or
@@ -257,6 +348,9 @@ foreach gate $gates {
         }
         if {[dict exists $far_loads "[dict get $gate name]/$pin"]} {
             set net_name [dict get $far_loads "[dict get $gate name]/$pin"]
+        }
+        if {[dict exists $tapped "[dict get $gate name]/$pin"]} {
+            set net_name [dict get $tapped "[dict get $gate name]/$pin"]
         }
         set net [patch_net $net_name]
         $iterm connect $net
@@ -299,6 +393,13 @@ foreach move $moves {
     set net [patch_net $to]
     $iterm connect $net
     touch $net
+}
+
+# Touched nets that the route cannot rebuild below Via4
+foreach name [dict keys $touched] {
+    if {[frozen_wiring [$block findNet $name]]} {
+        puts "eco: touched net $name has wiring on Via4 or above; frozen will fail"
+    }
 }
 
 # The clock nets stay: no touched net may reach a clock pin.
