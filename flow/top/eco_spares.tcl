@@ -223,13 +223,13 @@ foreach gate $gates {
 # The ECO route stays on Metal2 to Metal4, and sign-off's frozen check
 # holds Via4 and everything above as in revision A. A touched net whose
 # revision A wiring reaches Via4 or Metal5 would lose those shapes when it
-# is routed again (in release 1.3's first layout, fabric_rst_synced_n had
-# two Via4 and three Metal5 shapes). A patch input on such a net taps
-# instead the nearest buffered copy of it (a net behind one or more
-# non-inverting buffers) that stays below Via4: the same signal, so the
-# patch's logic is unchanged. A copy further than 150 um from the gate is
-# not taken, since its wire would cost more than the frozen check gains;
-# the net is then kept and reported.
+# is routed again (in release 1.3's first layout, fabric_rst_synced_n ran
+# 677 um on Metal5 from the FIFO to the decoder). A patch input on such a
+# net taps instead the nearest copy of the signal that stays below Via4:
+# a net behind non-inverting buffers, or else one behind an inverter, which
+# a free spare inv_1 beside the gate turns back. The patch's logic is
+# unchanged either way. A copy further than 150 um from the gate is not
+# taken, and the net is then kept and reported.
 set frozen_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 proc frozen_wiring {net} {
     global frozen_layers
@@ -260,27 +260,41 @@ proc frozen_wiring {net} {
         }
     }
 }
-proc buffered_copies {net} {
+
+# Copies of a net's signal: {net inverted} behind buffers and at most one inverter
+proc signal_copies {net} {
     set copies {}
-    set front [list $net]
+    set front [list [list $net 0]]
     for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
         set next {}
-        foreach current $front {
+        foreach entry $front {
+            lassign $entry current inverted
             foreach iterm [$current getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-                set copy [[$inst findITerm X] getNet]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    set output X
+                    set flips 0
+                } elseif {[string match sg13g2_inv_* $master] && !$inverted} {
+                    set output Y
+                    set flips 1
+                } else {
+                    continue
+                }
+                set copy [[$inst findITerm $output] getNet]
                 if {$copy eq "NULL" || [$copy getSigType] ne "SIGNAL" || [$copy isSpecial]} continue
-                lappend copies $copy
-                lappend next $copy
+                lappend copies [list $copy [expr {$inverted || $flips}]]
+                lappend next [list $copy [expr {$inverted || $flips}]]
             }
         }
         set front $next
     }
     return $copies
 }
+
 set tapped {}
+set restores {}
 foreach gate $gates {
     set inst [dict get $chosen [dict get $gate name]]
     lassign [$inst getLocation] x y
@@ -288,25 +302,41 @@ foreach gate $gates {
         set net [find_net $net_name]
         if {$net eq "" || ![frozen_wiring $net]} continue
         set best ""
-        set best_distance 1e18
-        foreach copy [buffered_copies $net] {
+        set best_rank ""
+        foreach entry [signal_copies $net] {
+            lassign $entry copy inverted
             if {[frozen_wiring $copy]} continue
             foreach iterm [$copy getITerms] {
                 lassign [iterm_xy $iterm] copy_x copy_y
                 set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $copy
+                if {$distance > 150 * $dbu} continue
+                set rank [list $inverted $distance]
+                if {$best eq "" || $inverted < [lindex $best_rank 0] || \
+                        ($inverted == [lindex $best_rank 0] && $distance < [lindex $best_rank 1])} {
+                    set best [list $copy $inverted]
+                    set best_rank $rank
                 }
             }
         }
-        if {$best eq "" || $best_distance > 150 * $dbu} {
-            puts "eco: $net_name has wiring on Via4 or above and no buffered copy below it within 150 um; frozen will fail"
+        if {$best eq ""} {
+            puts "eco: $net_name has wiring on Via4 or above and no copy below it within 150 um; frozen will fail"
             continue
         }
-        dict set tapped "[dict get $gate name]/$pin" [$best getName]
-        puts [format "eco: %s/%s taps %s, a buffered copy of %s, which has wiring on Via4 or above (%.1f um away)" \
-            [dict get $gate name] $pin [$best getName] $net_name [expr {$best_distance / double($dbu)}]]
+        lassign $best copy inverted
+        set distance [expr {[lindex $best_rank 1] / double($dbu)}]
+        if {!$inverted} {
+            dict set tapped "[dict get $gate name]/$pin" [$copy getName]
+            puts [format "eco: %s/%s taps %s, a buffered copy of %s, which has wiring on Via4 or above (%.1f um away)" \
+                [dict get $gate name] $pin [$copy getName] $net_name $distance]
+            continue
+        }
+        set restore eco_restore_[dict size $restores]
+        lassign [nearest_spare sg13g2_inv_1 $x $y] restore_inst -
+        dict set chosen $restore $restore_inst
+        dict set restores $restore [list $restore_inst [$copy getName]]
+        dict set tapped "[dict get $gate name]/$pin" ${restore}_net
+        puts [format "eco: %s/%s taps %s, the inverse of %s, which has wiring on Via4 or above (%.1f um away), through %s on %s" \
+            [dict get $gate name] $pin [$copy getName] $net_name $distance $restore [$restore_inst getName]]
     }
 }
 
@@ -375,6 +405,20 @@ foreach entry $buffers {
     $iterm connect [patch_net $net_name]
     [$inst findITerm X] connect [patch_net ${net_name}_far]
     touch [patch_net ${net_name}_far]
+    $inst setDoNotTouch 1
+}
+foreach {restore entry} $restores {
+    lassign $entry inst copy_name
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm A]
+    set old [$iterm getNet]
+    $old setDoNotTouch 0
+    touch $old
+    $iterm disconnect
+    $iterm connect [patch_net $copy_name]
+    touch [patch_net $copy_name]
+    [$inst findITerm Y] connect [patch_net ${restore}_net]
+    touch [patch_net ${restore}_net]
     $inst setDoNotTouch 1
 }
 foreach move $moves {
