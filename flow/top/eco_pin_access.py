@@ -4,7 +4,8 @@
 usage: eco_pin_access.py [--check] DEF CELL_LEF > spares.txt
 
 A spare pin is reached through a Via1 on a Metal2 track that crosses its
-Metal1 shape. A track is taken where a wire of another net runs along it
+Metal1 shape, or off the track where no track crosses the shape far enough
+inside. A track is taken where a wire of another net runs along it
 over most of the pin, or beside it closer than the spacing. A spare with a
 signal pin on which every track is taken is listed. With --check, the
 script is the spare access check of the routed top: it exits 1 when any
@@ -14,9 +15,11 @@ import re
 import sys
 from collections import defaultdict
 
-# Metal2 half width plus spacing, and the share of a pin that a wire must cover
+# Metal2 half width plus spacing, the share of a pin that a wire must cover,
+# and the Metal1 that a Via1 needs on each side of its centre
 REACH = 0.10 + 0.21
 COVER = 0.8
+VIA_REACH = 0.105
 
 arguments = sys.argv[1:]
 check = "--check" in arguments
@@ -122,6 +125,23 @@ def place(master, x, y, orient, rect):
     return x + x0, y + y0, x + x1, y + y1
 
 
+def via_places(left, right):
+    """Metal2 columns where a Via1 fits on a Metal1 shape: every track that
+    crosses it, or, on a shape that no track crosses far enough inside, the
+    place nearest a track, which the router's pin access also takes."""
+    first = int(-(-(left + 0.1 - track_start) // track_step))
+    places = []
+    track = track_start + first * track_step
+    while track <= right - 0.1 + 1e-9:
+        places.append(track)
+        track += track_step
+    if not places and right - left >= 2 * VIA_REACH - 1e-9:
+        low, high = left + VIA_REACH, right - VIA_REACH
+        nearest = track_start + round((0.5 * (low + high) - track_start) / track_step) * track_step
+        places.append(min(max(nearest, low), high))
+    return places
+
+
 blocked = []
 for name, (master, x, y, orient) in sorted(spares.items()):
     for pin_name, rects in pins[master].items():
@@ -129,18 +149,15 @@ for name, (master, x, y, orient) in sorted(spares.items()):
         free = False
         for rect in rects:
             left, bottom, right, top = place(master, x, y, orient, rect)
-            first = int(-(-(left + 0.1 - track_start) // track_step))
-            track = track_start + first * track_step
-            while track <= right - 0.1 + 1e-9:
+            for column in via_places(left, right):
                 covered = 0.0
-                for net, wx0, wy0, wx1, wy1 in columns[int(track // 10)]:
-                    if net == own or wx1 < track - REACH or wx0 > track + REACH:
+                for net, wx0, wy0, wx1, wy1 in columns[int(column // 10)]:
+                    if net == own or wx1 < column - REACH or wx0 > column + REACH:
                         continue
                     covered += max(0.0, min(top, wy1 + REACH) - max(bottom, wy0 - REACH))
                 if covered < COVER * (top - bottom):
                     free = True
                     break
-                track += track_step
             if free:
                 break
         if not free:
