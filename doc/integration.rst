@@ -853,10 +853,10 @@ Changes in the layouts of release 1.3
 
 The layouts of release 1.3 draw less power with the same function, ports,
 latency, outline, pins and supply straps as release 1.2. The tile's
-layout was made by the flow of commit 6ae388d and the top's revision A by
-that of commit 820e426, and both were signed off by whole runs with
-``--record`` on that build. Release 1.3 is not yet declared, so these
-views are candidates until its clean ``make signoff``.
+layout was made by the flow of commit 6ae388d, and the top's revision A
+and revision B by that of commit 6886bb8, which routes revision A with a
+Metal2 column held over each spare gate's output. All three were signed
+off by whole runs with ``--record`` on that build.
 
 .. list-table:: Power at the typical corner, on each level's own workload
    :header-rows: 1
@@ -900,19 +900,26 @@ VSS (tile 0.079% and 0.089%, top 0.255% and 0.251%), against 3%.
        port budgets of the specification.
    * - LEF
      - top, revision A
-     - Same outline, obstructions and pins. Six antenna figures of pins
+     - Same outline, obstructions and pins. Three antenna figures of pins
        differ with the new routes.
    * - Liberty
      - top, revision A
-     - The ``core_clk`` clock-tree arcs at the slow corner run from 2.375 to
-       3.559 ns (2.151 to 3.384 ns in release 1.2), because the tree
+     - The ``core_clk`` clock-tree arcs at the slow corner run from 2.369 to
+       3.556 ns (2.151 to 3.384 ns in release 1.2), because the tree
        balances its branches with ``buf_2`` chains and the feeders' gated
        registers with delay buffers. Input setup and hold arcs move by up
-       to 0.67 ns at the slow corner. ``code_data[12]``'s clock-to-output
-       arc is 1.67 ns longer (5.18 ns at the slow corner), because its
+       to 0.65 ns at the slow corner. ``code_data[12]``'s clock-to-output
+       arc is 1.62 ns longer (5.12 ns at the slow corner), because its
        register now ends the chain of ``scan_out[6]`` and drives the 930 um
-       wire to that pin as well. It meets its output budget with 2.89 ns
-       to spare.
+       wire to that pin as well.
+   * - LEF
+     - top, revision B
+     - Equal to revision A's.
+   * - Liberty
+     - top, revision B
+     - Equal to revision A's but for ``scan_out[7]``'s clock-to-output arc
+       on ``fabric_clk``, 0.145 ns longer at the slow corner, and four
+       input arcs that move by under 1 ps.
 
 Changes since release 1.1
 -------------------------

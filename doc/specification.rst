@@ -921,10 +921,17 @@ buffer shifts under its branch. The final stage counts the spares again on
 the routed database. Their area counts in the utilization.
 
 Spares set into the leftover sites of a dense region are easily covered by
-the router: on release 1.3's first layout, revision A's Metal2 wires cover a
-pin of 97 of the 320 spares, six of them in the decoder's cluster, and
-revision B's ECO could not use that cluster. Revision A's route must
-therefore leave the spares' pins reachable.
+the router, since an open output is no pin to it. On release 1.3's first
+layout, revision A's Metal2 wires left no Via1 place on a pin of 82 of the
+320 spares, and revision B's ECO could not use the decoder's cluster. The
+route stage therefore holds one Metal2 column over each spare gate's
+output (300 gates), one wire wide and as tall as the cell less 0.2 um at
+each end. It lies on a track that crosses the output's Metal1, or at the
+place nearest a track where none crosses it far enough inside, and it
+leaves every input of the gate a Via1 place 0.41 um away. The keep-outs
+stay through the antenna rounds and the routed ECO, and the final stage
+takes them away. The spare access check then reads the final DEF and
+fails on any spare pin without a free Via1 place.
 
 
 Utilization
@@ -1101,14 +1108,18 @@ project's own script does it in three steps.
    takes the free spare of its type nearest that pin, and every other gate
    takes the one nearest the gate that it feeds, so the patch stays in one
    cluster. A patch net with loads more than 200 um away gets a spare
-   ``sg13g2_buf_4`` for those loads. The spares' inputs leave their ties and
-   the moved pins leave their nets.
+   ``sg13g2_buf_4`` for those loads. A patch input whose net has wiring on
+   Via4 or above, which the route below could not rebuild, taps a copy of
+   the signal within 150 um instead: a buffered copy, or the output of an
+   existing inverter with a spare ``inv_1`` to turn it back. The spares'
+   inputs leave their ties and the moved pins leave their nets.
 #. Route (``flow/top/eco_route.sh``). Only the nets whose pins changed are
    routed, below Metal5, in a session where every other net is held as
    special wiring. Their wiring is spliced into revision A's DEF and checked
-   net by net against it. A spare whose output the held wiring has covered
-   gives a short, and ``flow/top/eco_revb.sh`` then sets it aside and maps
-   the patch again.
+   net by net against it. Spares that the spare access check lists are
+   set aside before the first attempt. A spare whose output the held
+   wiring still covers gives a short, and ``flow/top/eco_revb.sh`` then
+   sets it aside and maps the patch again.
 
 Revision B's sign-off configuration includes the same limits and adds a
 ``[frozen]`` table against revision A's routed database: ports, pins, pin

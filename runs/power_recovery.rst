@@ -254,6 +254,105 @@ put a Metal2 keep-out over each of the 320 open spare outputs (the pin's
 box widened by 0.2 um) for the detailed route and took it away after the
 antenna rounds. The detailed route did not converge: 656 violations after
 its sixth iteration, where revision A's own route had 21, so it was
-stopped after an hour and nothing was measured. The keep-outs, as wide as
-a pin's whole height, also close the Metal2 tracks that the neighbouring
-cells' pins need.
+stopped after an hour and nothing was measured. Its violation report at
+the fifth iteration shows why: 316 of its 319 shorts and 315 of its 368
+spacing violations lie between a keep-out and the tie net of the same
+spare's inputs, because the widened box also covered the inputs' only
+Via1 places.
+
+Spare keep-outs
+---------------
+
+Revision A's route now holds one Metal2 column over each of the 300 spare
+gates' outputs (``flow/top/spare_keepouts.tcl``, flip-flops and ties
+aside). The column is one wire wide and runs over the cell's height less
+0.2 um at each end, on the track that crosses the output's Metal1 shape,
+or where no track crosses it far enough inside at the place nearest a
+track. That is the case for all 40 ``nor2_1`` gates, whose only output
+shapes that a track crosses lie beside an input. It must leave every input of the same gate one
+Via1 place at least 0.41 um away, a pad and a spacing clear. The route
+stage adds the keep-outs after the global route, they stay through the
+antenna rounds and both routed ECO rounds, and the final stage takes them
+away again and stops unless it finds exactly one a gate.
+
+The top was routed again from the same global route by the flow of
+commit 6886bb8 at 8 threads::
+
+    top: 300 spare outputs hold a Metal2 track (40 of them off the track grid)
+    top: 9 nets over 8 loads with their diodes after routing
+    top: 0 router violations, 4 antenna rounds
+    top: eco round 1, by class: sized 5, other 1, eco_drive 1, eco_fanout 10
+    top: 300 spare keep-outs taken away
+
+The detailed route reached 0 violations after 10 iterations, against 16
+for the route without keep-outs, and its four antenna rounds left no
+violation.
+The spare access check (``make check-spare-access``, the same script with
+``--check``) reads the final DEF and finds a covered pin on none of the 320
+spares. On release 1.3's first route it finds 82. Its first version
+counted only Via1 places on a track, and it then listed 12 ``nor2_1``
+gates of the new route whose keep-out sits off the track. The router's pin
+access takes such places too, so the check now counts the place nearest a
+track on a shape that no track crosses far enough inside. Its case
+(``tests/cases/spare_access_covered.sh``) adds a net whose Metal2 wires run
+along every track over one spare gate, and the check fails and names it.
+
+.. list-table:: Revision A's route, without and with the keep-outs
+   :header-rows: 1
+
+   * - figure
+     - first route of release 1.3
+     - route with keep-outs
+   * - detailed route, iterations to 0 violations
+     - 16
+     - 10
+   * - nets over 8 loads after the antenna rounds
+     - 14
+     - 9
+   * - routed ECO
+     - 21 cells
+     - 17 cells
+   * - spares with a covered pin
+     - 82 of 320
+     - 0 of 320
+
+The routed ECO still misses its target of about ten cells. Its first
+round gave 10 fanout buffers for nets that the later antenna rounds took
+over 8 loads, sized 5 drivers, and added one drive buffer and one buffer
+of the resizer's own.
+
+Frozen layers
+-------------
+
+In both routes of release 1.3, the reset ``fabric_rst_synced_n`` runs
+677 um on Metal5 from the FIFO to the decoder, with a Via4 at each end.
+The patch reads that reset, and the ECO route, which stays on Metal2 to
+Metal4, had removed both Via4 with the net's old wire. The mapping
+(``flow/top/eco_spares.tcl``) now taps a patch input whose net has
+wiring on Via4 or above from a copy of the signal that stays below Via4,
+within 150 um of the gate: a buffered copy if there is one, or else the
+output of an existing inverter, with a free spare ``inv_1`` beside the
+gate to turn it back. Here the reset input of the patch's ``and2`` takes
+``u_pkt_decoder/_075_``, the decoder's inverted reset, 44 um away, through
+``spare_decoder_0_inv_1_1``. The mapping also reports any touched net that
+still has wiring on those layers.
+
+Revision B
+----------
+
+Revision B was made on the new revision A by the flow of commit 6886bb8.
+The logic patch is the one of release 1.2 (9 gates, 2 moved pins, one gate
+bypassed). The first attempt routed clean::
+
+    eco: 12 spares used, 2 pins moved, 30 nets touched
+    eco route: 0 router violations, 0 nets over the antenna ratio, 0 antenna rounds
+    eco_def: 18189 untouched nets compared, 0 changed
+    eco_def: 30 touched nets checked, 0 not fully joined
+    revb: slow setup, 0.718 ns to u_pkt_decoder/head_payload[28]$_DFFE_PN0P_/D
+    revb: fast hold, 0.538 ns to u_refresh_ctrl/armed$_DFFE_PN0P_/D
+
+Nine of the twelve spares come from the decoder's cluster. The other three
+are the ``and2`` beside the refresh control's ``armed`` cone
+(``spare_south_5``) and the ``or2`` with its ``buf_4`` in ``spare_south_2``,
+as in release 1.2. Setup through the patch is +0.718 ns against release
+1.2's +0.428 ns.

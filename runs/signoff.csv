@@ -15,33 +15,33 @@ bsc_top,bench_first_code_cycles,12
 bsc_top,bench_power_from_ns,43409
 bsc_top,bench_power_to_ns,124455
 bsc_top,bench_refresh_cycles,267
-bsc_top,cell_area_um2,377415
+bsc_top,cell_area_um2,377312
 bsc_top,core_area_um2,2.84035e+06
 bsc_top,die_area_um2,2.90147e+06
 bsc_top,excepted_endpoints,268
 bsc_top,exceptions,23
-bsc_top,hold_slack_ns,0.045961
+bsc_top,hold_slack_ns,0.048282
 bsc_top,max_delays_ns,8
 bsc_top,period_ns,8.695
-bsc_top,power_mw,77.7983
-bsc_top,setup_slack_ns,0.258229
+bsc_top,power_mw,77.7892
+bsc_top,setup_slack_ns,0.359513
 bsc_top,synth_cells,10960
 bsc_top,timed_endpoints,23312
-bsc_top,wire_length_um,2.26689e+06
+bsc_top,wire_length_um,2.26395e+06
 bsc_top_revb,bench_first_code_cycles,12
 bsc_top_revb,bench_power_from_ns,43409
 bsc_top_revb,bench_power_to_ns,124455
 bsc_top_revb,bench_refresh_cycles,267
-bsc_top_revb,cell_area_um2,387168
+bsc_top_revb,cell_area_um2,377312
 bsc_top_revb,core_area_um2,2.84035e+06
 bsc_top_revb,die_area_um2,2.90147e+06
 bsc_top_revb,excepted_endpoints,268
 bsc_top_revb,exceptions,23
-bsc_top_revb,hold_slack_ns,0.031481
+bsc_top_revb,hold_slack_ns,0.048282
 bsc_top_revb,max_delays_ns,8
 bsc_top_revb,period_ns,8.695
-bsc_top_revb,power_mw,91.474
-bsc_top_revb,setup_slack_ns,0.238437
-bsc_top_revb,synth_cells,11041
-bsc_top_revb,timed_endpoints,23280
-bsc_top_revb,wire_length_um,2.26302e+06
+bsc_top_revb,power_mw,77.7929
+bsc_top_revb,setup_slack_ns,0.353214
+bsc_top_revb,synth_cells,11057
+bsc_top_revb,timed_endpoints,23312
+bsc_top_revb,wire_length_um,2.2654e+06
