@@ -869,7 +869,7 @@ off by whole runs with ``--record`` on that build.
      - 10.51 mW
    * - ``bsc_top``, tiles and SRAMs included
      - 91.47 mW
-     - 77.80 mW
+     - 77.79 mW
    * - of which the SRAMs' access energy on ``A_CLK``
      - 10.89 mW
      - 10.89 mW

@@ -793,8 +793,8 @@ every input but ``A_CLK`` held.
      - 91.470
 
 Each lever is taken only where this breakdown shows a saving. The savings
-below are estimates made before the layouts were redone. The first layouts
-of release 1.3 measured 10.513 mW for the tile and 77.798 mW for the block
+below are estimates made before the layouts were redone. The layouts of
+release 1.3 measure 10.513 mW for the tile and 77.789 mW for the block
 (the run record of the power breakdown, section Release 1.3 layouts), so
 the block's target is met and the tile's is missed by 0.36 mW.
 
@@ -1133,3 +1133,12 @@ B's whole run with ``--record`` (commit b5decd1) passed ``frozen`` with no
 cell added, moved, resized or removed and 29 nets rerouted, ``equiv``
 against the synthesized patched RTL, and every other check of revision A.
 The record of revision B's ECO gives the spares used and the timing trials.
+
+In release 1.3 the logic patch is the same, and its reset input taps the
+decoder's inverted reset through a spare ``inv_1``, because
+``fabric_rst_synced_n`` runs on Metal5 in the new revision A. The patch
+takes 12 spares, nine of them in the decoder's cluster, and routes at the
+first attempt. The route touched 30 nets on Metal2 to Metal4 and no clock
+net. Revision B's whole run with ``--record`` passed ``frozen`` with no
+cell added, moved, resized or removed and 30 nets rerouted, and setup
+through the patch is +0.718 ns at the slow corner.

@@ -79,11 +79,15 @@ Release 1.3 layouts
 -------------------
 
 Run on this build's whole sign-off runs with ``--record``: the tile of
-commit 6ae388d and revision A of commit 820e426 (the tile's figures also
-come out of ``make power-tile``; the top's breakdown was run by hand with
-the same two commands, because its whole run was made by the ``--record``
-run and not by ``make top-signoff``). Both sums equal the sign-off figures
-to 0.1 uW ([tile](excerpts/power_1_3_tile.txt), [top](excerpts/power_1_3_top.txt)).
+commit 6ae388d, and revision A and B of commit 6886bb8, whose revision A
+is routed with the spare keep-outs (the tile's figures also come out of
+``make power-tile``; the top's breakdowns were run by hand with the same
+two commands, because their whole runs were made by the ``--record`` runs
+and not by ``make top-signoff``). Every sum equals its sign-off figure to
+0.1 uW ([tile](excerpts/power_1_3_tile.txt), [revision A](excerpts/power_1_3_top.txt),
+[revision B](excerpts/power_1_3_revb.txt)). Revision B draws 77.793 mW,
+4 uW more than revision A, in its 12 wired spares and 30 rerouted nets.
+The first route of revision A, before the keep-outs, read 77.798 mW.
 
 .. list-table:: Power at the typical corner, mW, release 1.2 against 1.3
    :header-rows: 1
@@ -117,13 +121,13 @@ to 0.1 uW ([tile](excerpts/power_1_3_tile.txt), [top](excerpts/power_1_3_top.txt
      - 3.416
      - 3.413
      - 4.813
-     - 4.564
+     - 4.560
    * - combinational
      -
      - 2.461
      - 2.414
      - 4.602
-     - 4.180
+     - 4.176
    * - macros
      - SRAM access (``A_CLK``)
      -
@@ -147,7 +151,7 @@ to 0.1 uW ([tile](excerpts/power_1_3_tile.txt), [top](excerpts/power_1_3_top.txt
      - 11.280
      - 10.513
      - 91.470
-     - 77.798
+     - 77.789
 
 The SRAMs' access energy is the same to the microwatt, as it must be with
 the same reads and writes. The top's clock nets went from 1,665 ``buf_8``

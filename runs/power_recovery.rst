@@ -167,7 +167,10 @@ The layouts
 
 The tile was laid out again by the flow of commit 6ae388d and the top's
 revision A by that of commit 820e426, in one build at 8 threads. Both were
-judged by whole runs with ``--record``.
+judged by whole runs with ``--record``. The route with spare keep-outs
+(section Spare keep-outs) later replaced this revision A. It reads 77.789
+mW, setup +0.360 ns, hold +0.048 ns, a flat spread of 0.455 ns and 42.8%
+routed utilization.
 
 .. list-table:: Release 1.2 against the new layouts
    :header-rows: 1

@@ -344,6 +344,33 @@ estimates until those views come from the routed tile.
      - n/a
      - 0
      - unchanged
+   * - :doc:`power_recovery`, tile of release 1.3, whole sign-off again
+     - 6886bb8
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed; figures unchanged
+     - +0.275
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - cells 104,294 (57.5%)
+   * - :doc:`power_recovery`, top revision A of release 1.3, routed with spare keep-outs
+     - 6886bb8
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open; 77.789 mW; flat spread 0.455 ns; routed ECO 17 cells; 0 of 320 spares covered
+     - +0.360
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - routed 42.8%
+   * - :doc:`power_recovery`, top revision B of release 1.3
+     - 6886bb8
+     - metal-only ECO at the first attempt (12 spares, 30 nets); whole sign-off with ``--record``: SIGNOFF OPEN, 31 passed, frozen included (0 cells added, moved, resized or removed, 30 nets rerouted), die-area goal open; +0.718 through the patch
+     - +0.353
+     - 0
+     - +0.048
+     - n/a
+     - 0
+     - unchanged
 
 The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
 empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts
