@@ -46,7 +46,7 @@ TopMetal2 unchanged. The open items are:
 | top die area | 2,901,471 um2 (2,693.28 x 1,077.30 um) | at most 2,800,000 um2 | two outlines within the goal overflowed at placement (10,806 and 5,691 edges); the spine and the south strip need about 210 um and 145 um beside the fixed SRAM block, and the area-recovery budget shows no lever that closes it ([outline record](runs/top_outline.rst)) |
 | top utilization | 42.8% routed with the spares, 36.5% placed | 52% (41.6% placed) | the same outline |
 | tile power | 10.513 mW | at most 10.15 mW | two levers run (clock leaves, power recovery); the inner tree levels hold the insertion window, and most of the rest is the flip-flops' own clock and data energy (6.24 mW) and the scan data pins (about 0.73 mW, estimate) ([power recovery record](runs/power_recovery.rst)) |
-| routed ECO of revision A | 17 cells | about ten | the route stage splits before detailed routing only the nets that its diodes on the global route take over 8 loads, and 10 more nets took diodes only in the antenna rounds after detailed routing ([power recovery record](runs/power_recovery.rst)) |
+| routed ECO of revision A | 17 cells | about ten | the route stage splits before detailed routing only the nets that its diodes on the global route take over 8 loads, and 9 nets were still over 8 loads after the antenna rounds that follow detailed routing (10 fanout buffers) ([power recovery record](runs/power_recovery.rst)) |
 
 ### Changes since release 1.2
 
@@ -64,7 +64,7 @@ TopMetal2 unchanged. The open items are:
   its light leaves with `buf_2` and `buf_4` and recovers power at global
   route. The top does not downsize.
 - Spares: legalized with every other cell locked; the stage stops if any
-  other cell moved. The flat `core_clk` spread is 0.470 ns (0.548 ns).
+  other cell moved. The flat `core_clk` spread is 0.455 ns (0.548 ns).
 - Revision A's route holds one Metal2 column over each spare gate's
   output, and the spare access check finds no covered spare pin (82 on the
   first route of release 1.3). The route stage splits nets that its
@@ -131,8 +131,8 @@ This table is release 1.3's. Every figure comes from the whole `--record`
 runs of the main build (tile flow of commit 6ae388d, top flow of commit
 6886bb8, records committed in 0b2988b) or from the own checks on that
 build, unless the row names another run. The [runs table](runs/runs.rst) lists them.
-"Sign-off" is the whole `signoff run` of that level inside `make signoff`;
-revision A and B are the top's two revisions.
+"Sign-off" is that level's whole `signoff run` with `--record`; revision A
+and B are the top's two revisions.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -236,8 +236,8 @@ Release 1.2:
   holds.
 - The routed ECO of revision A, 17 cells against about ten: the split
   before detailed routing takes only the nets that the diodes on the global
-  route push over 8 loads, and 10 nets took diodes only in the antenna
-  rounds after detailed routing.
+  route push over 8 loads, and 9 nets were still over 8 loads after the
+  antenna rounds that follow detailed routing.
 - The top's die area and utilization, in the table above and in
   `signoff/pending`, as in release 1.2. The area-recovery budget in the
   [outline record](runs/top_outline.rst) shows no lever that closes either.
