@@ -821,6 +821,11 @@ the block's target is met and the tile's is missed by 0.36 mW.
      - about 4.1 mW: on release 1.2's netlist, balance chains of ``buf_2``
        and ``buf_4`` leaves took the top's clock group from 14.26 to
        10.15 mW at global route (estimate)
+   * - shallow tile tree, insertion made up at the root (trial)
+     - tree buffers (1.84 mW after the leaves, 68 inner ``buf_8``)
+     - 0.65 mW a tile at sign-off (9.863 mW), but the trial's slow
+       insertion, earliest register and utilization miss their limits, so
+       it is not in release 1.3
    * - downsizing at global route
      - combinational logic (2.46 mW a tile, 4.60 mW in the top)
      - about 0.04 mW a tile (223 cells resized in a trial), none in the top,

@@ -145,6 +145,77 @@ top a recovery trial resized 937 cells, gave 30.58 against 30.57 mW and
 read -0.800 ns of setup after its design-rule round, so the top does not
 downsize.
 
+Shallow tile tree (trial)
+-------------------------
+
+The tile's tree was rebuilt on ``buf_4`` at the least depth, in a clone
+of the flow that was not landed (4 threads). The builder runs without repeaters, and each
+gate's root then drives groups of at most eight leaves, so that every
+register sits three buffers below its gate. The builder's inner levels,
+its trunk buffers and its balance buffer ahead of ``u_gate_t0`` and
+``u_gate_t1`` are removed. One ``buf_2`` beside the trunk buffer makes up
+the insertion. At global route a leaf of up to six pins on at most 35 fF
+goes on ``buf_2``. The tree has 153 buffers (63 ``buf_2``, 89 ``buf_4``,
+one ``buf_8``) in place of 191. Both layouts were judged by whole sign-off
+runs, this one without ``--record``.
+
+.. list-table:: Release 1.3 tile against the shallow tree
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - shallow tree
+   * - power at global route (estimate)
+     - 10.731 mW
+     - 10.089 mW
+   * - power, sign-off
+     - 10.513 mW
+     - 9.863 mW
+   * - tree buffers / flip-flop clock pins
+     - 1.836 / 2.824 mW
+     - 1.247 / 2.823 mW
+   * - combinational
+     - 2.414 mW
+     - 2.357 mW
+   * - setup, slow / hold, fast
+     - +0.275 / +0.059 ns
+     - +0.287 / +0.057 ns
+   * - insertion of the views, slow
+     - 1.107 to 1.177 ns
+     - 1.059 to 1.161 ns
+   * - insertion of the views, fast
+     - 0.474 to 0.511 ns
+     - 0.433 to 0.490 ns
+   * - earliest register against the mean, slow
+     - -0.039 ns
+     - -0.045 ns
+   * - utilization, final
+     - 57.5%
+     - 56.5%
+
+The estimate at global route read the slow insertion 0.13 ns later than
+the views did, against 0.07 ns for the release's tree, so the window was
+missed on the routed tile. The earliest registers are those of
+``u_gate_t0`` (1.059 ns). The tree does not yet meet its limits: the slow
+insertion and the earliest register are outside them, and the final utilization
+fails the floorplan check (target 58% within 1 point), because the smaller
+tree takes 1,770 um2 less. Its fast insertion, 0.433 to 0.490 ns, also
+falls below the 0.47 to 0.51 ns that the specification gives the top.
+Sign-off passed every check but ``record``, whose power figure differs
+from the recorded one.
+
+With the group buffers of ``u_gate_t0`` and ``u_gate_t1`` swapped to
+``buf_2`` on the routed tile and timed on its extracted wires, the slow
+insertion read 1.081 to 1.161 ns and the earliest register -0.031 ns. That
+swap was not routed or signed off.
+
+This third lever is the only one that reaches the tile's target, but the
+tile cannot take it in this release. Besides the swap, it needs the tile's
+width derived again at 58% and the top laid out again on the narrower
+tile (the die stays, and the spine takes the width), then revision B and
+both sign-offs again. The tile's power therefore stays pending at
+10.513 mW, with 9.863 mW as the best figure of a trial.
+
 Spares and fanout
 -----------------
 

@@ -45,7 +45,7 @@ TopMetal2 unchanged. The open items are:
 |---|---|---|---|
 | top die area | 2,901,471 um2 (2,693.28 x 1,077.30 um) | at most 2,800,000 um2 | two outlines within the goal overflowed at placement (10,806 and 5,691 edges); the spine and the south strip need about 210 um and 145 um beside the fixed SRAM block, and the area-recovery budget shows no lever that closes it ([outline record](runs/top_outline.rst)) |
 | top utilization | 42.8% routed with the spares, 36.5% placed | 52% (41.6% placed) | the same outline |
-| tile power | 10.513 mW | at most 10.15 mW | two levers run (clock leaves, power recovery); the inner tree levels hold the insertion window, and most of the rest is the flip-flops' own clock and data energy (6.24 mW) and the scan data pins (about 0.73 mW, estimate) ([power recovery record](runs/power_recovery.rst)) |
+| tile power | 10.513 mW | at most 10.15 mW | three levers run: clock leaves and power recovery are kept; a shallow tree trial read 9.863 mW but its slow insertion (1.059 to 1.161 ns), earliest register (-0.045 ns) and utilization (56.5%) miss their limits, and taking it needs a narrower tile and a new top layout ([power recovery record](runs/power_recovery.rst)) |
 | routed ECO of revision A | 17 cells | about ten | the route stage splits before detailed routing only the nets that its diodes on the global route take over 8 loads, and 9 nets were still over 8 loads after the antenna rounds that follow detailed routing (10 fanout buffers) ([power recovery record](runs/power_recovery.rst)) |
 
 ### Changes since release 1.2
@@ -227,13 +227,15 @@ Release 1.2:
 
 ## What is open
 
-- The tile's power, 10.513 mW against 10.15 mW. Its clock leaves and power
-  recovery were run, and holding idle registers was estimated at under
-  0.1 mW and not run. The inner tree levels would take the tile's insertion
-  out of its window, and what is left is mostly the flip-flops' own clock
-  and data energy (6.24 mW) and the scan data pins (about 0.73 mW,
-  estimate), whose gating would need 7% more cell area than the outline
-  holds.
+- The tile's power, 10.513 mW against 10.15 mW. Three levers were run.
+  The clock leaves and power recovery are kept. A shallow tree with its
+  insertion made up at the root read 9.863 mW at sign-off in a trial, but
+  its slow insertion starts 21 ps below the window, its earliest register
+  is 2 ps earlier than in release 1.2, and its utilization falls to 56.5%,
+  so it needs a swap of two groups' buffers (read on the routed trial as
+  1.081 to 1.161 ns, not routed), the tile's width derived again at 58% and
+  the top laid out again. Holding idle registers was estimated at under
+  0.1 mW and not run.
 - The routed ECO of revision A, 17 cells against about ten: the split
   before detailed routing takes only the nets that the diodes on the global
   route push over 8 loads, and 9 nets were still over 8 loads after the
