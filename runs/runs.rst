@@ -353,6 +353,15 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - cells 104,294 (57.5%)
+   * - :doc:`power_recovery`, trial: shallow tile tree (clone, not landed)
+     - n/a
+     - whole sign-off without ``--record``: every check but ``record`` passed; 9.863 mW; slow insertion 1.059 to 1.161 ns, utilization 56.5%; not kept
+     - +0.287
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - cells -1,770 against the release
    * - :doc:`power_recovery`, top revision A of release 1.3, routed with spare keep-outs
      - 6886bb8
      - whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open; 77.789 mW; flat spread 0.455 ns; routed ECO 17 cells; 0 of 320 spares covered
