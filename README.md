@@ -186,7 +186,7 @@ and B are the top's two revisions.
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
 | static IR drop, tile plus top | at most 3% | 0.344% | own check (IR sum) |
 | Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
-| landing check time | about 20 minutes | 10 min 27 s (the last landing, commit 66ad184) | `.ci/run` |
+| landing check time | about 20 minutes | 22 min 6 s on a clean clone of commit b8f689f with an empty HOME, beside the clean `make signoff` | `.ci/run` |
 
 ## What is closed
 
@@ -291,7 +291,7 @@ revision A's routed top, to GDS), `make views-revb`, `make top-signoff`,
 `make revb-signoff`, `make power-breakdown` (each level's sign-off power
 by group, unit, drive strength and clock-net capacitance, from its whole
 sign-off run), `make own-checks` (the project's own scripts, among them the
-feeder's idle-pin check) and `make signoff`, which runs all of them.
+feeder's idle-pin check and the spare access check) and `make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. On a clean clone `make signoff` takes between two and
 three hours at 8 threads. The release runs are `signoff run
