@@ -380,6 +380,24 @@ estimates until those views come from the routed tile.
      - n/a
      - 0
      - unchanged
+   * - ``make signoff``, clean clone, release 1.3 (:download:`excerpt <excerpts/make_signoff_1_3.txt>`)
+     - 0b2988b
+     - 0 of 11 steps failed in 3 h 21 min: tile SIGNOFF PASS, revision A SIGNOFF OPEN (30 passed) and revision B SIGNOFF OPEN (32 passed), die-area goal open; own checks 17 of 17
+     - +0.360
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - as the ``--record`` build
+   * - release runs of release 1.3, on that build (:download:`excerpt <excerpts/release_1_3.txt>`)
+     - 0b2988b
+     - tile SIGNOFF PASS (29 passed); revision A SIGNOFF FAIL (31 passed, the die-area goal failed); revision B SIGNOFF FAIL (32 passed, the die-area goal failed)
+     - +0.360
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - unchanged
 
 The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
 empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts
@@ -407,4 +425,20 @@ and failed on the missing files; it was run again once they were made. The
 release runs read: tile SIGNOFF PASS, revision A SIGNOFF FAIL (31 passed,
 the die-area goal failed) and revision B SIGNOFF FAIL (32 passed, the
 die-area goal failed).
+
+The clean ``make signoff`` of commit 0b2988b, release 1.3, ran the same way
+in 3 h 21 min at 8 threads, 0 of 11 steps failed, with the landing check beside it for 22 minutes. Its final DEFs of the
+tile and of both top revisions equal those of the main build on which the
+``--record`` runs were made (date lines left out), and the views of the
+tile and of both revisions equal the committed ones. To fit the session,
+revision B's ECO and views (``make revb-gds views-revb``) and its patched
+sources (``make revb-sources``) were made by hand in the same clone once
+revision A's GDS was written, and the loop found them done. The release
+runs were also started before the loop had ended, on parts of the build
+that no later step changes: the tile's once its sign-off step had passed,
+revision B's once its ECO and views were made, and revision A's once its
+whole run had ended. The first release run of the tile read ``lock`` as
+not applicable, because the clone had no copy of the locked files beside
+it; a copy was put there and the tile's release run was made again, and
+both top revisions' release runs were made with it.
 

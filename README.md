@@ -11,16 +11,17 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-Release 1.3 is to be declared from commit 0b2988b. It lowers the power of both
+Release 1.3 is the design of commit 0b2988b. It lowers the power of both
 levels with no change of function, latency or port behavior: the tile
 draws 10.513 mW (11.280 mW in release 1.2) and the block 77.789 mW (91.470
 mW). One `make signoff` of that commit, in a fresh clone with `build/`
 empty, rebuilt the tile, both top revisions and their hand-off views, ran
-the `signoff` command on each and ran the project's own checks: that run
-and the `--release` runs on its build had not ended when this was written,
-so release 1.2 (commit 48dbd69) stays the released design until they are
-recorded here. The figures below come from the whole `--record` runs of
-the main build. Later commits change only the documents and run records.
+the `signoff` command on each and ran the project's own checks, with
+0 of 11 steps failed, in 3 h 21 min at 8 threads ([excerpt](runs/excerpts/make_signoff_1_3.txt)). Its final DEFs of the tile and of both top revisions equal those of the build on which the `--record` runs were made (date lines left out), and its views equal the committed ones. To fit the session, revision B's
+ECO and views were started by hand in that clone once revision A's GDS was
+written, and the three release runs were started on their finished levels
+before the loop had ended (see the [runs table](runs/runs.rst)). Later
+commits change only the documents and run records.
 
 Releases 1.2, 1.1 and 1.0 are still built from their own commits: check
 out 48dbd69, b11ca5c or e5e648d and run `make signoff` there. Their figures
@@ -32,10 +33,12 @@ revision A carries 320 spare cells, and revision B adds the ABORT command
 spares.
 
 The design is **not signed off**. The tile is: `signoff run --release` of
-`bsc_tile` gave SIGNOFF PASS in release 1.2, and its whole `--record` run of release 1.3 passes every check ([tile excerpt](runs/excerpts/tile_signoff_1_3.txt)).
+`bsc_tile` gives SIGNOFF PASS, 29 passed ([release runs](runs/excerpts/release_1_3.txt)).
 Each top revision passes every check but one goal, the die area, so its
-whole run reads SIGNOFF OPEN ([revision A](runs/excerpts/top_signoff_1_3.txt),
-[revision B](runs/excerpts/revb_signoff_1_3.txt)). Revision B's run includes
+whole run reads SIGNOFF OPEN and `--release` reads SIGNOFF FAIL on that goal alone (revision A 31 passed, revision B 32 passed)
+([revision A](runs/excerpts/top_signoff_1_3.txt),
+[revision B](runs/excerpts/revb_signoff_1_3.txt), `--record` runs of the
+main build; [release runs](runs/excerpts/release_1_3.txt)). Revision B's run includes
 the `frozen` check against revision A's routed database: no cell added,
 moved, resized or removed, 30 nets rerouted, which are exactly the nets
 whose pins the ECO changed, none of them a clock net, and Via4 to
@@ -104,7 +107,7 @@ TopMetal2 unchanged. The open items are:
 Both columns come from the breakdown stage on the release runs of each
 release's clean build (release 1.2, commit 48dbd69) or on the whole
 `--record` runs of release 1.3's main build, whose databases the clean
-build is to repeat. The typical corner and each level's own
+build repeats exactly (its final DEFs equal theirs). The typical corner and each level's own
 bench workload are the sign-off power check's.
 
 | level and group, typical corner | release 1.2 | release 1.3 | target |
@@ -130,13 +133,14 @@ gives the levers and trials.
 This table is release 1.3's. Every figure comes from the whole `--record`
 runs of the main build (tile flow of commit 6ae388d, top flow of commit
 6886bb8, records committed in 0b2988b) or from the own checks on that
-build, unless the row names another run. The [runs table](runs/runs.rst) lists them.
+build, unless the row names another run. The clean `make signoff` of
+0b2988b and the release runs on its build repeat these layouts exactly (final DEFs and views equal), so the figures are those of release 1.3. The [runs table](runs/runs.rst) lists them.
 "Sign-off" is that level's whole `signoff run` with `--record`; revision A
 and B are the top's two revisions.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks and `record` (`--record` run) | tile sign-off and tile release run |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | tile sign-off and tile release run |
 | tile setup, slow corner, 5% OCV | slack >= 0 | +0.275 ns | tile sign-off |
 | tile hold, fast corner | slack >= 0 | +0.059 ns | tile sign-off |
 | tile DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0, 0 | tile sign-off |
@@ -149,7 +153,7 @@ and B are the top's two revisions.
 | tile layers | Metal1-4 signals, grid on Metal5 | met | tile sign-off, floorplan check |
 | bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | tile bit-slice report on the routed tile (main build of the tile flow of commit 6ae388d, [excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed, `frozen` included; die-area goal open in both; `--release` not yet run | top sign-off of each revision and its release run |
+| top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed, `frozen` included; die-area goal open in both; `--release`: SIGNOFF FAIL on that goal alone, 31 (A) and 32 (B) passed | top sign-off of each revision and its release run |
 | top setup, slow corner, 5% OCV | slack >= 0 | A +0.360 ns, B +0.353 ns (+0.718 ns through the patch) | top sign-off; revision B's final stage |
 | top hold, every mode and corner | slack >= 0 | A +0.048 ns, B +0.048 ns (fast) | top sign-off |
 | top slew, capacitance and fanout limits | none over | none over, every corner, both revisions | top sign-off |
@@ -207,6 +211,9 @@ Release 1.3:
 - The flat `core_clk` spread back within its budget (0.455 ns), with the
   spares stage proven to move no other cell, and every spare pin of
   revision A reachable.
+- Release 1.3 declared from one clean `make signoff` of commit 0b2988b,
+  with the `--release` verdicts of the tile and both top revisions on its
+  build.
 
 Release 1.2:
 
