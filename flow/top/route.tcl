@@ -22,15 +22,113 @@ set block [ord::get_db_block]
 set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
+# Loads of a net, its diodes included
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # Antennas
 # Each round puts diodes on the nets that check_antennas finds and routes
 # them again, until none is left. A round's reroute can make a new
 # violation, so the rounds stop at four and the log gives what is left.
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] 1
+}
 set round 0
 while {[check_antennas] && $round < 4} {
     repair_antennas sg13g2_antennanp
     detailed_route {*}$route_args
     incr round
+}
+
+# Diode names without gaps
+# repair_antennas numbers its diodes from the first free ANTENNA_ name and
+# counts on from there without looking again, so a gap left by a removed
+# diode makes its second diode take a name that exists, and the tool then
+# stops on a null instance (a crash in setDiodeLoc). The diodes above the
+# count take the free names, after each removal and at the end.
+proc close_diode_names {block} {
+    set diodes [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+            dict set diodes $number $inst
+        }
+    }
+    set count [dict size $diodes]
+    set free {}
+    for {set number 1} {$number <= $count} {incr number} {
+        if {![dict exists $diodes $number]} {
+            lappend free $number
+        }
+    }
+    foreach number [lsort -integer [dict keys $diodes]] {
+        if {$number > $count} {
+            [dict get $diodes $number] rename ANTENNA_[lindex $free 0]
+            set free [lrange $free 1 end]
+        }
+    }
+}
+
+# Diodes that the final wires do not need
+# A round routes its nets again, and the new wires often clear a violation
+# for which the round before had placed diodes, so a net can end over the
+# fanout limit of 8 with diodes that it no longer needs (in the first route
+# of release 1.3, 24 of the 40 diodes of the rounds on the 9 nets over 8).
+# On each net over 8, the diodes of the rounds come off one at a time, as
+# long as check_antennas finds the net clear without them, until the net is
+# back at 8 loads. Those nets are routed again and the rounds run once more
+# on whatever the new wires leave.
+set surplus {}
+set cleared {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set loads [net_loads $net]
+    if {$loads <= 8} continue
+    set removed 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$loads <= 8} break
+        if {[dict exists $routed_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        $iterm disconnect
+        if {[check_antennas -net [$net getName]]} {
+            $iterm connect $net
+        } else {
+            lappend surplus $inst
+            incr loads -1
+            incr removed
+        }
+    }
+    if {$removed} {
+        lappend cleared $net
+    }
+}
+puts "top: [llength $surplus] diodes of the rounds not needed on [llength $cleared] nets over 8 loads"
+if {[llength $cleared]} {
+    global_route -start_incremental -allow_congestion
+    foreach inst $surplus {
+        odb::dbInst_destroy $inst
+    }
+    close_diode_names $block
+    foreach net $cleared {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_args
+    set last_rounds 0
+    while {[check_antennas] && $last_rounds < 2} {
+        repair_antennas sg13g2_antennanp
+        detailed_route {*}$route_args
+        incr last_rounds
+    }
+    incr round $last_rounds
+    close_diode_names $block
 }
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
@@ -38,13 +136,7 @@ check_antennas -report_file $build/reports/5_2_antennas.rpt
 set over 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads > 8} {
+    if {[net_loads $net] > 8} {
         incr over
     }
 }
