@@ -49,11 +49,14 @@ while {[check_antennas] && $round < 4} {
 }
 
 # Diode names without gaps
-# repair_antennas numbers its diodes from the first free ANTENNA_ name and
-# counts on from there without looking again, so a gap left by a removed
-# diode makes its second diode take a name that exists, and the tool then
-# stops on a null instance (a crash in setDiodeLoc). The diodes above the
-# count take the free names, after each removal and at the end.
+# repair_antennas numbers its diodes from the first free ANTENNA_ name that
+# it finds in its session and counts on from there without looking again,
+# so a gap left by a removed diode makes a later session's second diode
+# take a name that exists, and the tool then stops on a null instance (a
+# crash in setDiodeLoc). The diodes above the count take the free names
+# once the last detailed route of this session has run, because the
+# detailed router keeps the instances by name from one run to the next
+# (DRT-0297 on a diode renamed before its run).
 proc close_diode_names {block} {
     set diodes [dict create]
     foreach inst [$block getInsts] {
@@ -115,7 +118,6 @@ if {[llength $cleared]} {
     foreach inst $surplus {
         odb::dbInst_destroy $inst
     }
-    close_diode_names $block
     foreach net $cleared {
         odb::dbWire_destroy [$net getWire]
     }
