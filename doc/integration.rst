@@ -854,9 +854,13 @@ Changes in the layouts of release 1.3
 The layouts of release 1.3 draw less power with the same function, ports,
 latency, outline, pins and supply straps as release 1.2. The tile's
 layout was made by the flow of commit 6ae388d, and the top's revision A
-and revision B by that of commit 6886bb8, which routes revision A with a
-Metal2 column held over each spare gate's output. All three were signed
-off by whole runs with ``--record`` on that build.
+and revision B by that of commit d8b8a22, which routes revision A with a
+Metal2 column held over each spare gate's output and takes off the
+antenna diodes that its final wires do not need. All three were signed
+off by whole runs with ``--record`` on that build. Release 1.3 was first
+declared at commit 0b2988b with the top of commit 6886bb8, whose routed
+ECO was 17 cells. The views of that top and of this one differ as the last
+table of this section gives.
 
 .. list-table:: Power at the typical corner, on each level's own workload
    :header-rows: 1
@@ -869,7 +873,7 @@ off by whole runs with ``--record`` on that build.
      - 10.51 mW
    * - ``bsc_top``, tiles and SRAMs included
      - 91.47 mW
-     - 77.79 mW
+     - 77.78 mW
    * - of which the SRAMs' access energy on ``A_CLK``
      - 10.89 mW
      - 10.89 mW
@@ -918,8 +922,28 @@ VSS (tile 0.079% and 0.089%, top 0.255% and 0.251%), against 3%.
    * - Liberty
      - top, revision B
      - Equal to revision A's but for ``scan_out[7]``'s clock-to-output arc
-       on ``fabric_clk``, 0.145 ns longer at the slow corner, and four
-       input arcs that move by under 1 ps.
+       on ``fabric_clk``, 0.149 ns longer at the slow corner, and a few
+       input and clock-tree arcs that move by under 1 ps.
+
+.. list-table:: View changes against the first declaration of release 1.3 (commit 0b2988b)
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - view
+     - level
+     - change and reason
+   * - all
+     - tile
+     - Unchanged, the same layout.
+   * - LEF
+     - top, both revisions
+     - Equal.
+   * - Liberty
+     - top, both revisions
+     - The new routes after the antenna rounds move 927 of 1,788 tables
+       of the slow view, ``scan_in[2]``'s setup and hold arcs by up to
+       20 ps and every other arc by at most 6 ps. The ``core_clk``
+       clock-tree arcs move by under 1 ps.
 
 Changes since release 1.1
 -------------------------

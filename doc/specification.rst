@@ -794,7 +794,7 @@ every input but ``A_CLK`` held.
 
 Each lever is taken only where this breakdown shows a saving. The savings
 below are estimates made before the layouts were redone. The layouts of
-release 1.3 measure 10.513 mW for the tile and 77.789 mW for the block
+release 1.3 measure 10.513 mW for the tile and 77.782 mW for the block
 (the run record of the power breakdown, section Release 1.3 layouts), so
 the block's target is met and the tile's is missed by 0.36 mW.
 
@@ -1146,4 +1146,4 @@ takes 12 spares, nine of them in the decoder's cluster, and routes at the
 first attempt. The route touched 30 nets on Metal2 to Metal4 and no clock
 net. Revision B's whole run with ``--record`` passed ``frozen`` with no
 cell added, moved, resized or removed and 30 nets rerouted, and setup
-through the patch is +0.718 ns at the slow corner.
+through the patch is +0.717 ns at the slow corner.

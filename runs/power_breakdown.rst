@@ -79,15 +79,17 @@ Release 1.3 layouts
 -------------------
 
 Run on this build's whole sign-off runs with ``--record``: the tile of
-commit 6ae388d, and revision A and B of commit 6886bb8, whose revision A
-is routed with the spare keep-outs (the tile's figures also come out of
+commit 6ae388d, and revision A and B of commit d8b8a22, whose revision A
+is routed with the spare keep-outs and without the antenna diodes that its
+final wires do not need (the tile's figures also come out of
 ``make power-tile``; the top's breakdowns were run by hand with the same
 two commands, because their whole runs were made by the ``--record`` runs
 and not by ``make top-signoff``). Every sum equals its sign-off figure to
 0.1 uW ([tile](excerpts/power_1_3_tile.txt), [revision A](excerpts/power_1_3_top.txt),
-[revision B](excerpts/power_1_3_revb.txt)). Revision B draws 77.793 mW,
+[revision B](excerpts/power_1_3_revb.txt)). Revision B draws 77.786 mW,
 4 uW more than revision A, in its 12 wired spares and 30 rerouted nets.
-The first route of revision A, before the keep-outs, read 77.798 mW.
+The earlier routes of revision A read 77.798 mW (before the keep-outs) and
+77.789 mW (with them, commit 6886bb8).
 
 .. list-table:: Power at the typical corner, mW, release 1.2 against 1.3
    :header-rows: 1
@@ -103,7 +105,7 @@ The first route of revision A, before the keep-outs, read 77.798 mW.
      - 2.531
      - 1.836
      - 13.725
-     - 9.100
+     - 9.099
    * -
      - clock gates
      - 0.025
@@ -127,7 +129,7 @@ The first route of revision A, before the keep-outs, read 77.798 mW.
      - 2.461
      - 2.414
      - 4.602
-     - 4.176
+     - 4.170
    * - macros
      - SRAM access (``A_CLK``)
      -
@@ -151,7 +153,7 @@ The first route of revision A, before the keep-outs, read 77.798 mW.
      - 11.280
      - 10.513
      - 91.470
-     - 77.789
+     - 77.782
 
 The SRAMs' access energy is the same to the microwatt, as it must be with
 the same reads and writes. The top's clock nets went from 1,665 ``buf_8``

@@ -239,9 +239,11 @@ The layouts
 The tile was laid out again by the flow of commit 6ae388d and the top's
 revision A by that of commit 820e426, in one build at 8 threads. Both were
 judged by whole runs with ``--record``. The route with spare keep-outs
-(section Spare keep-outs) later replaced this revision A. It reads 77.789
-mW, setup +0.360 ns, hold +0.048 ns, a flat spread of 0.455 ns and 42.8%
-routed utilization.
+(section Spare keep-outs) later replaced this revision A, and was itself
+replaced by the route that also takes off the diodes that the final wires
+do not need (section Diodes that the final wires do not need). That last
+revision A reads 77.782 mW, setup +0.307 ns, hold +0.048 ns, a flat spread
+of 0.457 ns and 42.8% routed utilization (commit d8b8a22).
 
 .. list-table:: Release 1.2 against the new layouts
    :header-rows: 1
@@ -395,6 +397,98 @@ round gave 10 fanout buffers for nets that the later antenna rounds took
 over 8 loads, sized 5 drivers, and added one drive buffer and one buffer
 of the resizer's own.
 
+Diodes that the final wires do not need
+---------------------------------------
+
+The nine nets that the route with keep-outs left over 8 loads were mostly
+not nets at the limit. Five of them had 4 to 6 loads before detailed
+routing and gained 4 to 12 diodes in the four antenna rounds (a feeder's
+``entry[5]`` net went from 4 loads to 16), and the other four were at 8
+and gained one diode each. With the rounds' diodes taken off, the final
+wires of 8 of the 9 nets were clear of violations. A round routes its nets
+again, and the new wires often no longer have the violation for which the
+round before had placed its diodes.
+
+The route stage (``flow/top/route.tcl``) now takes those diodes off again
+before the routed ECO. On each net over 8 loads it disconnects the diodes
+of the rounds one at a time and leaves a diode off when ``check_antennas``
+finds the net clear without it, until the net is back at 8 loads. The nets
+that it changed are routed again, and at most two more rounds repair what
+the new wires leave. Tried on a copy of the routed database of the route
+with keep-outs, it took 24 of the 40 diodes of the rounds off 8 nets.
+After the reroute, one more round put a diode back on ``seed_row_inc[12]``
+and one on a neighbouring net, so 2 nets stayed over 8: that one and
+``net8164``, whose single diode is needed.
+
+Two faults of the tools came up on the way. ``repair_antennas`` numbers its
+diodes from the first free ``ANTENNA_`` name that it finds in its session
+and counts on from there, so after a removal its second diode takes a name
+that exists and the tool stops on a null instance (``Signal 11`` in
+``setDiodeLoc``, in a session opened on the cleaned database). The
+detailed router keeps instances by name from one run to the next, so a
+diode renamed before its run stopped the first route of the new stage
+(``DRT-0297``, commit e1d3141). The names are now closed up once the
+session's last detailed route has run.
+
+The top was routed again by the flow of commit d8b8a22 at 8 threads, from
+the same global route::
+
+    top: 24 diodes of the rounds not needed on 8 nets over 8 loads
+    top: 2 nets over 8 loads with their diodes after routing
+    top: 0 router violations, 5 antenna rounds
+
+The ECO's first round then changed 9 cells, the second none::
+
+    top: eco round 1, 7 nets over a design rule, 5 drivers sized up, 2 buffered
+    top: eco round 1, 2 buffers for fanout with diodes
+    top: eco round 1, 9 cells added or resized
+    top: eco round 1, by class: sized 5, eco_fanout 2, eco_drive 1, other 1
+
+The cell classed as other is the second drive buffer, which
+``insert_buffer`` named ``u_pkt_fifo/eco_drive_1_09291`` inside the FIFO's
+hierarchy. The round's own antenna repair added 2 diodes, which the count
+leaves out as it did before.
+
+.. list-table:: Revision A's routed ECO
+   :header-rows: 1
+
+   * - figure
+     - route with keep-outs (commit 6886bb8)
+     - with the rounds' surplus diodes taken off (commit d8b8a22)
+   * - diodes of the rounds taken off again
+     - none
+     - 24 on 8 nets
+   * - nets over 8 loads after the antenna rounds
+     - 9
+     - 2
+   * - routed ECO, cells
+     - 17
+     - 9
+   * - fanout buffers
+     - 10
+     - 2
+   * - drivers sized
+     - 5
+     - 5
+   * - drive buffers
+     - 2
+     - 2
+
+The design-rule repairs are those of the route before: four ``buf_2``
+drivers of SRAM data inputs whose extracted slew was up to 5% over the
+macro's limit and a ``buf_8`` whose net's slew at two of its diodes was 2%
+over were sized to ``buf_16``, and a FIFO net and a decoder register's
+output at 0.308 and 0.302 pF against 0.300 pF took a drive buffer each.
+
+Revision A's whole run with ``--record`` reads SIGNOFF OPEN, 30 passed,
+with the die-area goal open as before. Setup is +0.307 ns against +0.360
+ns, its worst path now running from the decoder's ``request_element[1]``
+to the enable of a taper-table column clock gate
+(``u_taper_table/g_entry[11].u_col_gate``), hold +0.048 ns as before,
+77.782 mW, and the flat spread 0.457 ns. The spare access check finds no
+covered spare pin. The clean ``make signoff`` of release 1.3 made the same
+layout (final DEF equal).
+
 Frozen layers
 -------------
 
@@ -430,3 +524,11 @@ are the ``and2`` beside the refresh control's ``armed`` cone
 (``spare_south_5``) and the ``or2`` with its ``buf_4`` in ``spare_south_2``,
 as in release 1.2. Setup through the patch is +0.718 ns against release
 1.2's +0.428 ns.
+
+On revision A of commit d8b8a22, routed without the surplus diodes,
+revision B was made again by the same scripts. It took the same 12 spares
+and the same reset tap, routed clean at the first attempt with 30 nets
+touched and 18,181 untouched nets unchanged, and reads +0.717 ns of setup
+through the patch and +0.538 ns of hold at ``armed``. Its whole run with
+``--record`` passed ``frozen``: no cell added, removed, resized or moved,
+30 nets rerouted, Via4 to TopMetal2 unchanged.
