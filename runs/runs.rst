@@ -380,7 +380,7 @@ estimates until those views come from the routed tile.
      - n/a
      - 0
      - unchanged
-   * - ``make signoff``, clean clone, release 1.3 (:download:`excerpt <excerpts/make_signoff_1_3.txt>`)
+   * - ``make signoff``, clean clone, release 1.3 (:download:`excerpt <excerpts/make_signoff_1_3_first.txt>`)
      - 0b2988b
      - 0 of 11 steps failed in 3 h 21 min: tile SIGNOFF PASS, revision A SIGNOFF OPEN (30 passed) and revision B SIGNOFF OPEN (32 passed), die-area goal open; own checks 17 of 17
      - +0.360
@@ -389,10 +389,65 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - as the ``--record`` build
-   * - release runs of release 1.3, on that build (:download:`excerpt <excerpts/release_1_3.txt>`)
+   * - release runs of release 1.3, on that build (:download:`excerpt <excerpts/release_1_3_first.txt>`)
      - 0b2988b
      - tile SIGNOFF PASS (29 passed); revision A SIGNOFF FAIL (31 passed, the die-area goal failed); revision B SIGNOFF FAIL (32 passed, the die-area goal failed)
      - +0.360
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - unchanged
+
+   * - :doc:`power_recovery`, trial: surplus diodes taken off a copy of the routed revision A of commit 6886bb8
+     - n/a
+     - route stage's new step alone on the routed database: 24 diodes off 8 nets, one more antenna round, 2 nets over 8 loads (9 before); not a layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`power_recovery`, top revision A, route stage with that step (first try)
+     - e1d3141
+     - detailed route and antenna rounds, then stopped on ``DRT-0297`` (a diode renamed before a detailed route); nothing measured
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`power_recovery`, top revision A of release 1.3, routed without the surplus diodes
+     - d8b8a22
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open; 77.782 mW; flat spread 0.457 ns; 2 nets over 8 loads after the antenna rounds; routed ECO 9 cells; 0 of 320 spares covered
+     - +0.307
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - routed 42.8%
+   * - :doc:`power_recovery`, top revision B on that revision A
+     - d8b8a22
+     - metal-only ECO at the first attempt (the same 12 spares, 30 nets); whole sign-off with ``--record``: SIGNOFF OPEN, 31 passed, frozen included (0 cells added, moved, resized or removed, 30 nets rerouted), die-area goal open; +0.717 through the patch
+     - +0.303
+     - 0
+     - +0.048
+     - n/a
+     - 0
+     - unchanged
+   * - ``make signoff``, clean clone, release 1.3 declared again (:download:`excerpt <excerpts/make_signoff_1_3.txt>`)
+     - 1e231bd
+     - 0 of 11 steps failed in 2 h 29 min: tile SIGNOFF PASS (29 passed), revision A SIGNOFF OPEN (31 passed) and revision B SIGNOFF OPEN (32 passed), die-area goal open; routed ECO 9 cells; own checks 17 of 17
+     - +0.307
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - as the ``--record`` build
+   * - release runs of release 1.3, on that build (:download:`excerpt <excerpts/release_1_3.txt>`)
+     - 1e231bd
+     - tile SIGNOFF PASS (29 passed); revision A SIGNOFF FAIL (31 passed, the die-area goal failed); revision B SIGNOFF FAIL (32 passed, the die-area goal failed)
+     - +0.307
      - 0
      - +0.048
      - 0
@@ -442,3 +497,22 @@ not applicable, because the clone had no copy of the locked files beside
 it; a copy was put there and the tile's release run was made again, and
 both top revisions' release runs were made with it.
 
+
+Release 1.3 was declared again after its route stage learned to take off
+the antenna diodes that the final wires do not need (commit d8b8a22). The
+clean ``make signoff`` of that declaration was started at d8b8a22, beside
+the main build's own route of the same commit, and its clone was moved to
+commit 1e231bd while its top route ran. That commit adds only the
+regenerated Liberty views that the ``rebuilt`` check compares, so every
+stage input is the same, and the first sign-off step of the top ran on
+1e231bd. The loop took 2 h 29 min at 8 threads, 0 of 11 steps failed, with
+the locked files beside the clone from the start, so every run checked
+``lock``. Its final DEFs of the tile and of both top revisions equal those
+of the main build on which the ``--record`` runs were made (date lines
+left out), and the views of both revisions equal the committed ones.
+Revision B's ECO, views and patched sources were made by hand in the same
+clone once revision A's GDS was written, and the loop found them done. The
+release runs were started on finished levels before the loop had ended:
+the tile's once its sign-off step had passed, revision B's once its ECO
+and views were made, and revision A's once its whole run had ended. The
+landing check ran beside the loop's last steps.

@@ -11,20 +11,33 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-Release 1.3 is the design of commit 0b2988b. It lowers the power of both
+Release 1.3 is the design of commit 1e231bd. It lowers the power of both
 levels with no change of function, latency or port behavior: the tile
-draws 10.513 mW (11.280 mW in release 1.2) and the block 77.789 mW (91.470
-mW). One `make signoff` of that commit, in a fresh clone with `build/`
-empty, rebuilt the tile, both top revisions and their hand-off views, ran
-the `signoff` command on each and ran the project's own checks, with
-0 of 11 steps failed, in 3 h 21 min at 8 threads ([excerpt](runs/excerpts/make_signoff_1_3.txt)). Its final DEFs of the tile and of both top revisions equal those of the build on which the `--record` runs were made (date lines left out), and its views equal the committed ones. To fit the session, revision B's
-ECO and views were started by hand in that clone once revision A's GDS was
-written, and the three release runs were started on their finished levels
-before the loop had ended (see the [runs table](runs/runs.rst)). Later
-commits change only the documents and run records.
+draws 10.513 mW (11.280 mW in release 1.2) and the block 77.782 mW (91.470
+mW). It was first declared at commit 0b2988b, whose routed ECO of
+revision A was 17 cells. The route now takes off the antenna diodes that
+its final wires do not need, and the ECO is 9 cells. The tile is the same
+in both.
+
+One `make signoff` in a fresh clone with `build/` empty rebuilt the tile, both top revisions and their hand-off
+views, ran the `signoff` command on each and ran the project's own checks,
+with 0 of 11 steps failed, in 2 h 29 min at 8 threads
+([excerpt](runs/excerpts/make_signoff_1_3.txt)). The clone was made at
+commit d8b8a22 and moved to 1e231bd, which adds only the views that the
+`rebuilt` check compares, while its top route ran and before its first
+sign-off step of the top, so every stage input is the same in both
+commits. Its final DEFs of the tile and of both top revisions equal those
+of the build on which the `--record` runs were made (date lines left out),
+and its views equal the committed ones. As for the first declaration,
+revision B's ECO and views were made by hand in that clone once revision
+A's GDS was written, and the three release runs were started on their
+finished levels before the loop had ended (see the
+[runs table](runs/runs.rst)). Later commits change only the documents and
+run records.
 
 Releases 1.2, 1.1 and 1.0 are still built from their own commits: check
-out 48dbd69, b11ca5c or e5e648d and run `make signoff` there. Their figures
+out 48dbd69, b11ca5c or e5e648d and run `make signoff` there. The first
+declaration of release 1.3 is built the same way from 0b2988b. Their figures
 stay in the [runs table](runs/runs.rst).
 
 The top comes in two revisions with the same pins, outline and supplies:
@@ -49,7 +62,6 @@ TopMetal2 unchanged. The open items are:
 | top die area | 2,901,471 um2 (2,693.28 x 1,077.30 um) | at most 2,800,000 um2 | two outlines within the goal overflowed at placement (10,806 and 5,691 edges); the spine and the south strip need about 210 um and 145 um beside the fixed SRAM block, and the area-recovery budget shows no lever that closes it ([outline record](runs/top_outline.rst)) |
 | top utilization | 42.8% routed with the spares, 36.5% placed | 52% (41.6% placed) | the same outline |
 | tile power | 10.513 mW | at most 10.15 mW | three levers run: clock leaves and power recovery are kept; a shallow tree trial read 9.863 mW but its slow insertion (1.059 to 1.161 ns), earliest register (-0.045 ns) and utilization (56.5%) miss their limits, and taking it needs a narrower tile and a new top layout ([power recovery record](runs/power_recovery.rst)) |
-| routed ECO of revision A | 17 cells | about ten | the route stage splits before detailed routing only the nets that its diodes on the global route take over 8 loads, and 9 nets were still over 8 loads after the antenna rounds that follow detailed routing (10 fanout buffers) ([power recovery record](runs/power_recovery.rst)) |
 
 ### Changes since release 1.2
 
@@ -67,11 +79,14 @@ TopMetal2 unchanged. The open items are:
   its light leaves with `buf_2` and `buf_4` and recovers power at global
   route. The top does not downsize.
 - Spares: legalized with every other cell locked; the stage stops if any
-  other cell moved. The flat `core_clk` spread is 0.455 ns (0.548 ns).
+  other cell moved. The flat `core_clk` spread is 0.457 ns (0.548 ns).
 - Revision A's route holds one Metal2 column over each spare gate's
   output, and the spare access check finds no covered spare pin (82 on the
   first route of release 1.3). The route stage splits nets that its
-  diodes take over 8 loads before detailed routing.
+  diodes take over 8 loads before detailed routing, and after the antenna
+  rounds it takes off the diodes that a net over 8 loads no longer needs
+  and routes that net again (24 diodes on 8 nets). The routed ECO is 9
+  cells (17 in the first declaration of release 1.3, 29 in release 1.2).
 - Revision B: the mapping taps a patch input whose net runs on Via4 or
   above from a copy below Via4, here the decoder's inverted reset through a
   spare inverter, so that `frozen` holds; 12 spares, 30 nets, routed at the
@@ -106,8 +121,9 @@ TopMetal2 unchanged. The open items are:
 
 Both columns come from the breakdown stage on the release runs of each
 release's clean build (release 1.2, commit 48dbd69) or on the whole
-`--record` runs of release 1.3's main build, whose databases the clean
-build repeats exactly (its final DEFs equal theirs). The typical corner and each level's own
+`--record` runs of release 1.3's main build (top flow of commit d8b8a22),
+whose databases the clean build repeats exactly (its final DEFs equal
+theirs). The typical corner and each level's own
 bench workload are the sign-off power check's.
 
 | level and group, typical corner | release 1.2 | release 1.3 | target |
@@ -117,24 +133,26 @@ bench workload are the sign-off power check's.
 | tile, flip-flop clock pins | 2.846 mW | 2.824 mW | |
 | tile, registers' data and outputs | 3.416 mW | 3.413 mW | |
 | tile, combinational logic | 2.461 mW | 2.414 mW | |
-| block, total | 91.470 mW | 77.789 mW | at most 84.2 mW (met) |
-| block, clock tree buffers and gates | 13.898 mW | 9.317 mW | |
+| block, total | 91.470 mW | 77.782 mW | at most 84.2 mW (met) |
+| block, clock tree buffers and gates | 13.898 mW | 9.316 mW | |
 | block, flip-flop clock pins | 7.367 mW | 6.170 mW | |
-| block, registers and combinational logic | 9.415 mW | 8.736 mW | |
+| block, registers and combinational logic | 9.415 mW | 8.730 mW | |
 | block, SRAM access on `A_CLK` | 10.891 mW | 10.891 mW | stated |
 | block, SRAM input pins | 4.779 mW | 0.625 mW | |
 | block, four tiles at their own run's power | 45.121 mW | 42.050 mW | |
 
-Revision B draws 77.793 mW. The [power recovery record](runs/power_recovery.rst)
+Revision B draws 77.786 mW. The [power recovery record](runs/power_recovery.rst)
 gives the levers and trials.
 
 ## Targets
 
 This table is release 1.3's. Every figure comes from the whole `--record`
-runs of the main build (tile flow of commit 6ae388d, top flow of commit
-6886bb8, records committed in 0b2988b) or from the own checks on that
-build, unless the row names another run. The clean `make signoff` of
-0b2988b and the release runs on its build repeat these layouts exactly (final DEFs and views equal), so the figures are those of release 1.3. The [runs table](runs/runs.rst) lists them.
+runs of the main build (tile flow of commit 6ae388d with its record of
+commit 0b2988b, top flow of commit d8b8a22 with its records and views of
+commit 1e231bd and later) or from the own checks on that build, unless the
+row names another run. The clean `make signoff` of 1e231bd and the release
+runs on its build repeat these layouts exactly (final DEFs and views
+equal), so the figures are those of release 1.3. The [runs table](runs/runs.rst) lists them.
 "Sign-off" is that level's whole `signoff run` with `--record`; revision A
 and B are the top's two revisions.
 
@@ -154,17 +172,17 @@ and B are the top's two revisions.
 | bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | tile bit-slice report on the routed tile (main build of the tile flow of commit 6ae388d, [excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | tile bit-slice report |
 | top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed, `frozen` included; die-area goal open in both; `--release`: SIGNOFF FAIL on that goal alone, 31 (A) and 32 (B) passed | top sign-off of each revision and its release run |
-| top setup, slow corner, 5% OCV | slack >= 0 | A +0.360 ns, B +0.353 ns (+0.718 ns through the patch) | top sign-off; revision B's final stage |
+| top setup, slow corner, 5% OCV | slack >= 0 | A +0.307 ns, B +0.303 ns (+0.717 ns through the patch) | top sign-off; revision B's final stage |
 | top hold, every mode and corner | slack >= 0 | A +0.048 ns, B +0.048 ns (fast) | top sign-off |
 | top slew, capacitance and fanout limits | none over | none over, every corner, both revisions | top sign-off |
-| top routed ECO | about ten cells | 17 cells: 10 fanout buffers for nets over 8 loads with their diodes, 5 drivers sized, 1 drive buffer, 1 by the resizer (missed) | top ECO rounds ([power recovery record](runs/power_recovery.rst)) |
+| top routed ECO | about ten cells | 9 cells: 5 drivers sized, 2 drive buffers, 2 fanout buffers for nets over 8 loads with their diodes (and 2 diodes from the ECO's own antenna round) | top ECO rounds ([power recovery record](runs/power_recovery.rst)) |
 | top antennas, tile pins included | none | 0, both revisions | top sign-off |
 | top router violations | 0 | 0 | top route, both ECO rounds and revision B's ECO route |
 | top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass, both revisions | top sign-off |
 | top static IR drop | at most 2% (of 3%) | 0.255%, both revisions | top sign-off |
-| top power, sustained workload | at most 84.2 mW | A 77.789 mW, B 77.793 mW for the whole block, tiles and SRAMs included, SRAM access on `A_CLK` 10.891 mW (typical corner) | top sign-off, breakdown stage |
+| top power, sustained workload | at most 84.2 mW | A 77.782 mW, B 77.786 mW for the whole block, tiles and SRAMs included, SRAM access on `A_CLK` 10.891 mW (typical corner) | top sign-off, breakdown stage |
 | top die area | at most 2,800,000 um2 | 2,901,471 um2 (open) | top sign-off |
-| spares in the top | about 2% of the cells, every region | 320 (1.97% of 16,279), in all six regions, counted on the routed database | final stage of revision A |
+| spares in the top | about 2% of the cells, every region | 320 (1.97% of 16,271), in all six regions, counted on the routed database | final stage of revision A |
 | spare pins reachable | none covered | 0 of 320 spares with a covered pin | own check (spare access) |
 | spares moved by their own stage | none but the spares | none of the tree stage's cells | spares stage |
 | revision B, cells added, moved, resized | 0 | 0, 0, 0 (and none removed) | revision B sign-off, `frozen` |
@@ -181,8 +199,8 @@ and B are the top's two revisions.
 | every code at its fixed cycle, all four tiles, final netlists | pass | pass, on the final netlists, both revisions | top sign-off, gate simulation |
 | mutants, top bench | 26 of 30, 70% of control | 100% and 100% of control, both revisions | top sign-off |
 | coverage | 90% lines and branches | 100%, 100%, both revisions | top sign-off |
-| flat timing, both levels linked | slack >= 0 | setup A +0.360 ns, B +0.353 ns, hold +0.041 ns, both modes and corners | own check |
-| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.455 ns, -0.012 ns (A) and -0.013 ns (B) (slow) | own check |
+| flat timing, both levels linked | slack >= 0 | setup A +0.307 ns, B +0.303 ns, hold +0.041 ns, both modes and corners | own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.457 ns, -0.011 ns (A) and -0.012 ns (B) (slow) | own check |
 | flat latest clock arrival | at most 4.0 ns | 3.759 ns (slow) | own check |
 | scan shift, every chain, final netlists | pass | pass, both revisions (8 top chains, 1,020 flip-flops in each core chain with the 20 spare flip-flops; tile chain, 778) | own check |
 | no unknown control output after reset | pass | pass | own check (xcheck) |
@@ -190,7 +208,7 @@ and B are the top's two revisions.
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
 | static IR drop, tile plus top | at most 3% | 0.344% | own check (IR sum) |
 | Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
-| landing check time | about 20 minutes | 22 min 6 s on a clean clone of commit b8f689f with an empty HOME, beside the clean `make signoff` | `.ci/run` |
+| landing check time | about 20 minutes | 11 min 45 s on a clean clone of commit a684673 with an empty HOME, its first minutes beside the clean `make signoff` | `.ci/run` |
 
 ## What is closed
 
@@ -199,7 +217,7 @@ Release 1.3:
 - The power breakdown stage, run on release 1.2 and 1.3, and the power
   budget in the [specification](doc/specification.rst), section Power
   budget.
-- The block at 77.79 mW against its target of 84.2 mW, from the feeders'
+- The block at 77.78 mW against its target of 84.2 mW, from the feeders'
   clock-gated SRAM inputs, the top's smaller tree and the tile's lighter
   leaves, with no change of function, latency or port behavior: the locked
   benches pass on both revisions and `equiv` holds.
@@ -207,11 +225,14 @@ Release 1.3:
   insertion in its window and its bit-sliced registers on their sites.
 - Both top revisions laid out again and open only on the die-area goal;
   revision B made again on the new revision A by a metal-only ECO with
-  `frozen` passed and setup +0.718 ns through its patch.
-- The flat `core_clk` spread back within its budget (0.455 ns), with the
+  `frozen` passed and setup +0.717 ns through its patch.
+- The flat `core_clk` spread back within its budget (0.457 ns), with the
   spares stage proven to move no other cell, and every spare pin of
   revision A reachable.
-- Release 1.3 declared from one clean `make signoff` of commit 0b2988b,
+- The routed ECO of revision A at 9 cells against about ten, after the
+  route stage takes off the antenna diodes that the final wires of nets
+  over 8 loads do not need.
+- Release 1.3 declared from one clean `make signoff` of commit 1e231bd,
   with the `--release` verdicts of the tile and both top revisions on its
   build.
 
@@ -243,10 +264,6 @@ Release 1.2:
   1.081 to 1.161 ns, not routed), the tile's width derived again at 58% and
   the top laid out again. Holding idle registers was estimated at under
   0.1 mW and not run.
-- The routed ECO of revision A, 17 cells against about ten: the split
-  before detailed routing takes only the nets that the diodes on the global
-  route push over 8 loads, and 9 nets were still over 8 loads after the
-  antenna rounds that follow detailed routing.
 - The top's die area and utilization, in the table above and in
   `signoff/pending`, as in release 1.2. The area-recovery budget in the
   [outline record](runs/top_outline.rst) shows no lever that closes either.
@@ -300,8 +317,9 @@ by group, unit, drive strength and clock-net capacitance, from its whole
 sign-off run), `make own-checks` (the project's own scripts, among them the
 feeder's idle-pin check and the spare access check) and `make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files. On a clean clone `make signoff` takes between two and
-three hours at 8 threads. The release runs are `signoff run
+committed files. On a clean clone `make signoff` takes two and a half to
+three and a half hours at 8 threads (2 h 29 min and 3 h 21 min for the two
+declarations of release 1.3). The release runs are `signoff run
 signoff/bsc_tile.toml --release` and the same for `bsc_top` and
 `bsc_top_revb`, each with an `--out` folder of its own, after `make
 signoff`.
