@@ -556,10 +556,12 @@ and leaves reset at a clock edge.
    * - rule
      - value
    * - minimum reset pulse
-     - 200 ns with both clocks running (23 core cycles, 10 fabric cycles),
-       for each reset
+     - 200 ns with both clocks running, for each reset (10 fabric cycles,
+       more than 23 core cycles)
    * - core domain out of reset
      - at the second ``core_clk`` edge after ``core_rst_n`` rises
+   * - fabric domain out of reset
+     - at the second ``fabric_clk`` edge after ``fabric_rst_n`` rises
    * - ``pkt_ready`` after the last reset rises
      - within 12 fabric cycles
 
@@ -1320,20 +1322,24 @@ corners, with the spread above listed as pending.
 Host
 ----
 
-The tracking processor drives the packet port and must keep three rules,
-which the interface specification gives in full:
+The tracking processor drives the packet port and the frame timer drives
+``refresh_strobe``. They must keep these rules, which the interface
+specification gives in full:
 
 * Each frame is sent as its SET_BEAM, SET_TEMP, CAL_WRITE and TAPER_WRITE
   commands followed by ARM. Nothing passes an ARM, so the next frame can be
   sent at once (section Command execution).
 * A strobe is certain to be accepted only at or after the bound of section
-  Strobe timing, and an earlier one may be ignored. The outcome is visible on
-  ``code_valid`` 12 cycles after the strobe, and an ignored strobe is simply
-  repeated.
+  Strobe timing, and an earlier one may be ignored. The frame timer sees the
+  outcome on ``code_valid`` 12 cycles after the strobe and repeats an ignored
+  strobe.
 * After a fabric reset the host resends every word sent after the ARM of the
-  last frame whose refresh it saw start, and after a core reset it resends
-  the whole setup, with the table writes for every entry that it cannot be
-  sure was written (section Resets).
+  last frame whose refresh the frame timer saw start by the time
+  ``fabric_rst_n`` rose. The resend leaves out every ARM that the host has
+  cancelled, by an ABORT right behind it (with that ABORT) or, in revision A,
+  by this fabric reset. After a core reset the host resends the whole setup,
+  with the table writes for every entry that it cannot be sure was written
+  (section Resets).
 * In revision B the host can cancel the commit of the frame that the last
   ARM closed by sending ABORT right behind that ARM. ABORT clears ``armed``
   only, so the frame's table writes stay in the tables (section Revision B).

@@ -65,7 +65,7 @@ Ports of bsc_top
      - in
      - 1
      - core
-     - refresh request from the frame timer
+     - refresh request, raised by the frame timer
    * - ``code_data``
      - out
      - 352
@@ -80,7 +80,9 @@ Ports of bsc_top
      - out
      - 1
      - core
-     - ``code_data`` and ``code_index`` hold a new step
+     - ``code_data`` and ``code_index`` hold a new step. Read by the link
+       partition, and by the frame timer to see whether its strobe started a
+       refresh
    * - ``scan_en``
      - in
      - 1
@@ -113,15 +115,18 @@ Packet port
 
 A word is transferred at a rising edge of ``fabric_clk`` at which both
 ``pkt_valid`` and ``pkt_ready`` are high. Nothing else is transferred, so the
-host may change ``pkt_data`` freely while ``pkt_valid`` is low and may raise
-``pkt_valid`` at any time. ``pkt_ready`` does not depend on ``pkt_valid`` in
-the same cycle.
+host may change ``pkt_data`` freely while ``pkt_valid`` is low, may raise
+``pkt_valid`` at any time, and may drop ``pkt_valid`` or change ``pkt_data``
+at any edge at which ``pkt_ready`` is low. ``pkt_ready`` does not depend on
+``pkt_valid`` in the same cycle.
 
 The words cross into the core domain through an 8-word dual-clock FIFO.
-``pkt_ready`` is high while the FIFO has room and both domains are out of
-reset. With the decoder free, the FIFO is drained at one word per core cycle,
-faster than the host can fill it (one word per 20 ns), so ``pkt_ready`` only
-falls when the decoder waits, as described under Command execution.
+``pkt_ready`` is low while the FIFO is full, and around a reset as section
+Resets gives. After the decoder takes a word from a full FIFO, ``pkt_ready``
+rises within five fabric edges. With the decoder free, the FIFO is drained at
+one word per core cycle, faster than the host can fill it (one word per 20
+ns), so ``pkt_ready`` only falls when the decoder waits, as described under
+Command execution.
 
 
 Commands
@@ -308,8 +313,8 @@ A strobe earlier than n' + 266 is always ignored (``busy``), and so is any
 strobe when no ARM has been sent since the last commit. Between those bounds
 and the ones above, the outcome depends on the FIFO crossing: the strobe is
 either ignored or accepted, and a refresh that starts always uses the frame
-closed by the ARM. The host sees the outcome on ``code_valid`` 12 cycles later
-and strobes again if it was ignored.
+closed by the ARM. The frame timer sees the outcome on ``code_valid`` 12
+cycles later and strobes again if it was ignored.
 
 
 Lanes, steps and elements
@@ -410,11 +415,11 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` may fall and rise at any time. Each is
 sampled by a synchronizer of its own domain, so its domain enters reset and
 leaves it at a clock edge, and every register of that domain clears at one
-edge. Each reset must be held low for at least 200 ns (23 core cycles,
-10 fabric cycles) with both clocks running. That time covers the domain's own
-synchronizer, the synchronizer that carries the reset to the other half of the
-FIFO, and the FIFO pointer synchronizers that must carry the cleared pointers
-back.
+edge. Each reset must be held low for at least 200 ns with both clocks
+running, which is 10 fabric cycles and more than 23 core cycles. That time
+covers the domain's own synchronizer, the synchronizer that carries the reset
+to the other half of the FIFO, and the FIFO pointer synchronizers that must
+carry the cleared pointers back.
 
 A core reset alone
 
@@ -422,10 +427,12 @@ A core reset alone
   ``core_rst_n`` falls, and ``code_data`` and ``code_index`` become 0;
 * clears the shadow and active sets, ``armed``, ``busy``, both tapers, and
   every word in the FIFO and the decoder;
-* leaves every calibration entry written before ``core_rst_n`` fell intact,
-  because the SRAM inputs change only at a clock edge and an access already
-  presented to an SRAM completes. A CAL_WRITE that had not reached its SRAM is
-  lost;
+* leaves the calibration entries intact, because the SRAM inputs change only
+  at a clock edge and an access already presented to an SRAM completes. A
+  CAL_WRITE that executed before ``core_rst_n`` fell is kept, one that
+  executes at the first core edge after it may be kept or lost, and any later
+  one is lost. The host can count on a CAL_WRITE sent ahead of an ARM whose
+  refresh the frame timer has seen start;
 * drops ``pkt_ready`` within five fabric edges after ``core_rst_n`` falls. A
   word transferred in that window is lost.
 
@@ -443,13 +450,20 @@ A fabric reset alone
   starts a refresh of that frame as usual.
 
 After a fabric reset the host resends every word that it sent after the ARM
-of the last frame whose refresh it has seen start, and after a core reset it
-resends the whole setup, table writes included for entries that it cannot
-be sure were written. Both resets together act as a core reset.
+of the last frame whose refresh the frame timer has seen start by the time
+``fabric_rst_n`` rises. The resend leaves out every ARM that the host has
+cancelled, by an ABORT right behind it (with that ABORT) or, in revision A,
+by this fabric reset. After a core reset the host resends the whole setup,
+table writes included for entries that it cannot be sure were written. Both
+resets together act as a core reset. Where the two overlap, the block acts
+as for a fabric reset alone until ``core_rst_n`` falls, and as for a core
+reset from then on.
 
 After the last reset rises, ``pkt_ready`` rises within 12 fabric cycles, and a
 word transferred at the first edge with ``pkt_ready`` high is executed. The
-core domain leaves reset at the second core edge after ``core_rst_n`` rises.
+core domain leaves reset at the second core edge after ``core_rst_n`` rises,
+and the fabric domain at the second fabric edge after ``fabric_rst_n``
+rises.
 A strobe in the first core cycles after that is ignored, since ``armed`` is
 0. No port accepts a word while the logic behind it is in reset.
 
@@ -530,8 +544,9 @@ Strobe timing with the ABORT in place of the ARM:
 Between these bounds the strobe is either accepted or ignored. When a new
 frame and ARM follow the ABORT closely, a strobe accepted there commits
 either the cancelled frame or the new one. In the first case the ABORT is
-dropped and the new frame waits for the next strobe. The host that must know
-which frame ran sends no strobe between edge b + 4 and the bounds above.
+dropped and the new frame waits for the next strobe. Where the host must know
+which frame ran, the frame timer sends no strobe between edge b + 4 and the
+bounds above.
 
 Refresh and busy
 ~~~~~~~~~~~~~~~~
@@ -558,9 +573,9 @@ one.
   An ABORT that executes before the fabric reset clears ``armed`` cancels as
   usual, and one discarded by the reset changes nothing, because the reset
   clears ``armed`` within ten core edges itself. A strobe accepted before
-  that clear commits the frame as described under Resets. The words that
-  the host sends again after a fabric reset include the ARM and the ABORT
-  right behind it, which cancel that frame again.
+  that clear commits the frame as described under Resets. The resend leaves
+  out every ARM that the host has cancelled, by an ABORT right behind it
+  (with that ABORT) or, in revision A, by this fabric reset.
 * Both resets together act as a core reset.
 
 While a reset is asserted no word is transferred (``pkt_ready`` is low), and
