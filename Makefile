@@ -30,6 +30,7 @@ ci-function:
 	signoff run signoff/bsc_tile.toml --only lock,design,bench,mutants,coverage \
 		--out build/ci/bsc_tile -j $(SIGNOFF_CORES)
 	@$(MAKE) --no-print-directory revb-function
+	@$(MAKE) --no-print-directory check-fabric-reset
 
 ci-top-abstract: tile-abstract
 	@$(MAKE) --no-print-directory ci-top TOP_BUILD=$(CI_TOP_BUILD) TOP_TILE_DIR=build/tile/abstract

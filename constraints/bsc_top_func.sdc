@@ -95,17 +95,20 @@ set_false_path -hold -from [get_clocks fabric_clk] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
 # Each synchronized reset reaches the other half of the FIFO only through a
-# two-stage synchronizer of that half's clock.
+# two-stage synchronizer of that half's clock. The fabric_rst_n pin's own
+# synchronizer on core_clk is under Reset inputs.
 set core_reset_sync [sync_inputs u_pkt_fifo/u_core_rst_sync]
-set fabric_reset_sync [sync_inputs u_pkt_fifo/u_fabric_rst_sync]
+set fabric_reset_sync [sync_inputs u_pkt_fifo/u_fabric_clear_sync]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_sync
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to $fabric_reset_sync
 # The synchronized resets have no hold relation to the other clock.
 set_false_path -hold -from [get_clocks core_clk] -to $core_reset_sync
 set_false_path -hold -from [get_clocks fabric_clk] -to $fabric_reset_sync
 
-# A FIFO word is read on core_clk only after its write pointer has crossed,
-# at least two core edges after the write, so the bound leaves it settled.
+# A FIFO word changes only when a push writes its entry, which the core half
+# does not read until the write pointer has crossed, at least two core edges
+# later. The words have no reset, so this clocked path is their only arc to
+# core_clk, and the bound leaves each word settled before it is read.
 set fifo_words [get_cells u_pkt_fifo/g_entry*word*]
 if {![llength $fifo_words]} { error "no FIFO entry register found" }
 set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
@@ -114,7 +117,11 @@ set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 
 # Reset inputs
 # core_rst_n and fabric_rst_n are asynchronous to both clocks and reach only
-# their reset synchronizers, so they get the crossing bound and no hold check.
+# synchronizers: each its own reset synchronizer, and fabric_rst_n also the
+# core half's synchronizer in the packet FIFO. The bound is under one core
+# period, so that synchronizer samples a fall of fabric_rst_n no later than
+# the second core edge after it, and pops stop before a word transferred
+# after the fall can execute.
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # No clock launches the reset inputs.

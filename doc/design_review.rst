@@ -328,3 +328,26 @@ its severity, its fix and the test or run that covers it.
      - The die stays at 2,693.28 x 1,077.30 um and both utilization pending
        rows carry the new figures.
      - the floorplan check, placed and final
+   * - The FIFO entries cleared with the fabric reset while the core half
+       still read them for two more core edges, so the decoder could take a
+       partly cleared word, which is a command with fields that the host never
+       sent (a TAPER_WRITE run as a CAL_WRITE, for example). A word
+       transferred at the first fabric edges after ``fabric_rst_n`` fell could
+       also cross and execute before the core half stopped.
+     - high
+     - The entries have no reset. The core half stops its pops on a
+       synchronizer of the ``fabric_rst_n`` pin, which samples the fall no
+       later than the write pointer of such a word.
+     - the fabric-reset check (drains and words at the first three fabric
+       edges after the fall, over the clock phases, with the synchronizer
+       resolving late), which fails on the FIFO of release 1.3 and on that
+       FIFO with only the clear removed
+   * - With the read pointer also cleared on the pin's synchronizer, a
+       ``fabric_rst_n`` pulse far shorter than the 200 ns minimum (5 to
+       35 ns in the check) cleared it while the write pointer stayed, and
+       the core half took old words again.
+     - medium
+     - The read pointer clears only on the synchronized fabric reset, which
+       also clears the write pointer.
+     - the fabric-reset check's short pulses, which fail with the read
+       pointer cleared on the pin's synchronizer

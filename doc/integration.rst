@@ -547,7 +547,9 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous to both
 clocks. Each goes to a synchronizer of its own domain, so its domain enters
-and leaves reset at a clock edge.
+and leaves reset at a clock edge. ``fabric_rst_n`` also goes to a
+``core_clk`` synchronizer in the packet FIFO, which stops the core side's
+reads before a word transferred after the fall can execute.
 
 .. list-table::
    :header-rows: 1

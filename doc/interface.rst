@@ -419,7 +419,9 @@ edge. Each reset must be held low for at least 200 ns with both clocks
 running, which is 10 fabric cycles and more than 23 core cycles. That time
 covers the domain's own synchronizer, the synchronizer that carries the reset
 to the other half of the FIFO, and the FIFO pointer synchronizers that must
-carry the cleared pointers back.
+carry the cleared pointers back. A shorter pulse of ``fabric_rst_n`` may lose
+words or leave some in the FIFO, but every command that executes is still a
+whole word that the host sent, and executes once, in the order sent.
 
 A core reset alone
 
@@ -440,7 +442,7 @@ A fabric reset alone
 
 * drops ``pkt_ready`` within three fabric edges after ``fabric_rst_n`` falls,
   and empties the FIFO, so a word transferred in that window is lost;
-* on the core side, within ten core edges after ``fabric_rst_n`` falls,
+* on the core side, within five core edges after ``fabric_rst_n`` falls,
   discards a command that waits at the head of the queue and clears
   ``armed``;
 * keeps the shadow and active sets, the tables, and every effect of a command
@@ -572,7 +574,7 @@ one.
 * A fabric reset alone empties the FIFO and discards the head of the queue.
   An ABORT that executes before the fabric reset clears ``armed`` cancels as
   usual, and one discarded by the reset changes nothing, because the reset
-  clears ``armed`` within ten core edges itself. A strobe accepted before
+  clears ``armed`` within five core edges itself. A strobe accepted before
   that clear commits the frame as described under Resets. The resend leaves
   out every ARM that the host has cancelled, by an ABORT right behind it
   (with that ABORT) or, in revision A, by this fabric reset.

@@ -371,12 +371,31 @@ moved to their branches three of those buffers drove nothing and loaded
 The clock tree stage now removes every buffer left without a load.
 
 Words cross between the clocks in the FIFO. The write and read pointers are
-Gray coded and pass through three-stage ``bsc_sync`` synchronizers. Each half
-of the FIFO sees the reset of the other domain only through a two-stage
-synchronizer of its clock, which blocks its pushes or pops and clears its
-pointer at a clock edge. The pointer synchronizers have one stage more, so a
-pointer cleared by a reset always arrives after the block is in place.
-``pkt_ready`` is low while either domain is in reset.
+Gray coded and pass through three-stage ``bsc_sync`` synchronizers. The
+entries have no reset and change only when a push writes them, so the core
+half never reads a word that is changing. Each half of the FIFO sees the reset
+of the other domain through a two-stage synchronizer of its own clock fed by
+that domain's synchronized reset, which clears its pointer at a clock edge.
+The pointer synchronizers have one stage more, so a pointer cleared by a reset
+always arrives after the other half has cleared its own. The fabric half also
+stops its pushes on that synchronizer. The core half stops its pops earlier,
+on a third two-stage synchronizer that samples the ``fabric_rst_n`` pin
+itself, because ``pkt_ready`` can still let a word in at the first fabric
+edges after the pin falls, and that word must never execute. Take the worst
+case, in which ``fabric_rst_n`` falls and an ARM is transferred at the next
+fabric edge, both before the same core edge c. The pin's synchronizer samples
+the fall at c, or at c + 1 if its first stage resolves late, and its output
+falls at the next edge, c + 1 or c + 2, which blocks every pop from then on.
+The ARM's write pointer is sampled at c at the earliest and is visible from c
++ 2, so the decoder never takes it. The path from the pin to the synchronizer
+is bounded at 8.0 ns, under one core period. If that delay and a late
+resolution both add an edge, the decoder can take the ARM at the edge at which
+the synchronizer's output falls, and it discards the head at the next edge
+instead of executing it. The read pointer is not cleared by the pin's
+synchronizer, since a pulse too short for the fabric domain's synchronizer
+would then clear one pointer and leave the other, and the core half would read
+old and unwritten entries again. ``pkt_ready`` is low while either domain is
+in reset.
 
 Each reset pin goes to a ``bsc_reset_sync`` of its own domain, which
 synchronizes assertion as well as release. Every register of a domain

@@ -8,7 +8,7 @@ CHECKS_BUILD := build/checks
 CHECKS_STA := timeout 3600 sta -threads 3 -no_init -no_splash -exit
 CHECKS_FLAT := check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
 CHECKS_FLAT_REVB := check-flat-revb-func-slow check-flat-revb-func-fast check-flat-revb-shift-slow check-flat-revb-shift-fast
-OWN_CHECKS := check-xcheck check-feeder-idle check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir \
+OWN_CHECKS := check-xcheck check-feeder-idle check-fabric-reset check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir \
 	check-spare-access check-scan-revb $(CHECKS_FLAT_REVB)
 
 .PHONY: own-checks own-checks-cases $(OWN_CHECKS)
@@ -31,6 +31,12 @@ check-xcheck:
 check-feeder-idle:
 	@echo "check: feeder idle pins"
 	@flow/checks/feeder_idle
+
+# Words around a fabric reset: none taken half cleared, none executed from
+# the first fabric edges after the fall
+check-fabric-reset:
+	@echo "check: fabric reset"
+	@flow/checks/fabric_reset
 
 # Scan shift through every chain of the final netlists
 check-scan-tile:
@@ -95,6 +101,8 @@ own-checks-cases:
 	for case in "tests/cases/xcheck_lost_reset.sh" "tests/cases/scan_skip_flop.py" \
 		"tests/cases/tile_bench_lost_reset.sh" "tests/cases/revb_bench_on_revision_a.sh" \
 		"tests/cases/feeder_idle_release_1_2.sh" \
+		"tests/cases/fabric_reset_release_1_3.sh" "tests/cases/fabric_reset_clear_removed.sh" \
+		"tests/cases/fabric_reset_pin_only.sh" \
 		"tests/cases/flat_timing_placed_top.sh" "tests/cases/flat_timing_stale_pending.sh" \
 		"tests/cases/views_max_below_min.sh" \
 		"tests/cases/lef_antenna_undriven_output.sh" "tests/cases/eco_route_moved_wire.sh" \

@@ -1,15 +1,17 @@
 // Packet FIFO from fabric_clk to core_clk
 //
 // Eight 64-bit entries are written on fabric_clk and read on core_clk, and
-// the 4-bit Gray pointers cross through three-stage synchronizers. Each half
-// sees the other domain's reset only through a two-stage synchronizer of its
-// own clock, which blocks its pushes or pops and clears its pointer at an
-// edge. A cleared pointer needs three stages to cross, so it always arrives
-// after the block has taken hold.
+// the 4-bit Gray pointers cross through three-stage synchronizers. The entries
+// have no reset, and the core half stops popping two or three core edges
+// after the fabric_rst_n pin falls, so a word transferred after the fall never
+// executes. The read pointer clears only on the fabric domain's synchronized
+// reset, which also clears the write pointer, so a short pulse on the pin
+// cannot put the two pointers out of step.
 
 module bsc_pkt_fifo (
     input  logic        fabric_clk,
     input  logic        fabric_rst_n,
+    input  logic        fabric_rst_pin_n,
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        scan_en,
@@ -98,12 +100,8 @@ module bsc_pkt_fifo (
             .gated_clk (entry_clk)
         );
 
-        always_ff @(posedge entry_clk or negedge fabric_rst_n) begin
-            if (!fabric_rst_n) begin
-                word <= '0;
-            end else begin
-                word <= pkt_data;
-            end
+        always_ff @(posedge entry_clk) begin
+            word <= pkt_data;
         end
 
         assign entry_word[i] = word;
@@ -117,15 +115,33 @@ module bsc_pkt_fifo (
     logic [3:0] read_binary_next;
     logic       pop;
 
+    // Pops stop on the pin, ahead of any word transferred after the fall.
+    // The read pointer clears only once the fabric half has reset, so that a
+    // short pulse on the pin cannot clear one pointer without the other.
+    logic fabric_pin_synced_n;
+    logic fabric_clear_synced_n;
+
     bsc_sync #(
         .WIDTH  (1),
         .STAGES (2)
     ) u_fabric_rst_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .d     (fabric_rst_n),
-        .q     (fabric_rst_synced_n)
+        .d     (fabric_rst_pin_n),
+        .q     (fabric_pin_synced_n)
     );
+
+    bsc_sync #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_fabric_clear_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (fabric_rst_n),
+        .q     (fabric_clear_synced_n)
+    );
+
+    assign fabric_rst_synced_n = fabric_pin_synced_n & fabric_clear_synced_n;
 
     bsc_sync #(
         .WIDTH  (4),
@@ -145,7 +161,7 @@ module bsc_pkt_fifo (
         if (!core_rst_n) begin
             read_binary <= '0;
             read_gray <= '0;
-        end else if (!fabric_rst_synced_n) begin
+        end else if (!fabric_clear_synced_n) begin
             read_binary <= '0;
             read_gray <= '0;
         end else if (pop) begin
@@ -154,8 +170,8 @@ module bsc_pkt_fifo (
         end
     end
 
-    // An entry is read only after its pointer has crossed, so it is stable
-    // while the decoder captures it.
+    // An entry is read only after its pointer has crossed, and it changes
+    // only at a push into it, so it is stable while the decoder captures it.
     assign read_data = entry_word[read_binary[2:0]];
 
 endmodule

@@ -39,7 +39,7 @@ module bsc_top #(
 
     // Resets
     // Each synchronized reset is also data to a synchronizer of the other
-    // clock in the packet FIFO.
+    // clock in the packet FIFO, and so is the fabric_rst_n pin.
     /* verilator lint_off SYNCASYNCNET */
     logic core_reset_n;
     logic fabric_reset_n;
@@ -68,6 +68,7 @@ module bsc_top #(
     bsc_pkt_fifo u_pkt_fifo (
         .fabric_clk          (fabric_clk),
         .fabric_rst_n        (fabric_reset_n),
+        .fabric_rst_pin_n    (fabric_rst_n),
         .core_clk            (core_clk),
         .core_rst_n          (core_reset_n),
         .scan_en             (scan_en),

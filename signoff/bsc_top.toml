@@ -60,13 +60,13 @@ reason = "each synchronized reset reaches the other half of the FIFO through a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_pkt_fifo.g_entry*.word"]
-reason = "a FIFO entry is read on core_clk only once its write pointer has crossed, and is held until the read pointer passes it"
+reason = "a FIFO entry has no reset and changes only when a push writes it; core_clk reads it only once its write pointer has crossed, and no push writes it again before the read pointer has passed it"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "the reset inputs are asynchronous to both clocks and reach only their reset synchronizers"
+reason = "the reset inputs are asynchronous to both clocks and reach only synchronizers: each its own reset synchronizer, and fabric_rst_n also the core half's two-stage synchronizer in the FIFO"
 
 # Hand-off views
 # The committed abstract and timing views of the block must equal the ones

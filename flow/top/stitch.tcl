@@ -227,8 +227,8 @@ set sync_paths {}
 foreach {- path} [regexp -all -inline -line {^module \\bsc_(?:reset_)?sync\$bsc_top\.(\S+)} $netlist] {
     lappend sync_paths [string map {. /} $path]
 }
-if {[llength $sync_paths] != 6} {
-    error "scan: found [llength $sync_paths] synchronizers, not 6"
+if {[llength $sync_paths] != 7} {
+    error "scan: found [llength $sync_paths] synchronizers, not 7"
 }
 
 proc driving_inst {iterm} {
