@@ -102,7 +102,7 @@ own-checks-cases:
 		"tests/cases/tile_bench_lost_reset.sh" "tests/cases/revb_bench_on_revision_a.sh" \
 		"tests/cases/feeder_idle_release_1_2.sh" \
 		"tests/cases/fabric_reset_release_1_3.sh" "tests/cases/fabric_reset_clear_removed.sh" \
-		"tests/cases/fabric_reset_pin_only.sh" \
+		"tests/cases/fabric_reset_pin_only.sh" "tests/cases/fabric_reset_clear_stuck.sh" \
 		"tests/cases/flat_timing_placed_top.sh" "tests/cases/flat_timing_stale_pending.sh" \
 		"tests/cases/views_max_below_min.sh" \
 		"tests/cases/lef_antenna_undriven_output.sh" "tests/cases/eco_route_moved_wire.sh" \

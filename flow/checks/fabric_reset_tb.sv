@@ -27,6 +27,13 @@ module bsc_fabric_reset_tb;
     localparam int AFTER_WORDS = 4;
     localparam int TAKE_LIMIT = 60;
     localparam int SHORT_MISSED = 4;
+    localparam int ALONE_DRAIN_TRIALS = 16;
+    localparam int ALONE_IDLE_TRIALS = 16;
+    localparam int ALONE_MIN = 20;
+    localparam longint ALONE_MIN_LENGTH = 1000;
+    localparam longint ALONE_MAX_LENGTH = 8000;
+    localparam int ALONE_DRAIN_EDGES = 8;
+    localparam longint EDGE_MARGIN = 200;
 
     localparam logic [3:0] OP_SET_BEAM = 4'd1;
     localparam logic [3:0] OP_SET_TEMP = 4'd2;
@@ -37,6 +44,11 @@ module bsc_fabric_reset_tb;
     localparam int DRAIN = 1;
     localparam int WINDOW = 2;
     localparam int SHORT = 3;
+
+    localparam int SHORT_DRAIN = 0;
+    localparam int SHORT_IDLE = 1;
+    localparam int ALONE_DRAIN = 2;
+    localparam int ALONE_IDLE = 3;
 
     // Ports
     logic         core_clk = 1'b0;
@@ -355,6 +367,52 @@ module bsc_fabric_reset_tb;
         end
     end
 
+    // Late resolution of the write pointer
+    // The fabric domain's reset clears all bits of the write pointer at once,
+    // which is no Gray step, so the core's synchronizer can present the
+    // cleared pointer one edge late. When armed, the first rising edge after
+    // the fall of dut.fabric_reset_n that would sample the cleared pointer
+    // samples the old one instead. The old pointer is held from the falling
+    // edge before it to the next falling edge, as for fabric_rst_synced_n.
+    int         write_last_stage = dut.u_pkt_fifo.u_write_gray_sync.STAGES - 1;
+    bit         write_late_armed = 1'b0;
+    int         write_late_edges = 0;
+    bit         write_late_applied = 1'b0;
+    logic [3:0] write_held = '0;
+
+    always @(negedge dut.fabric_reset_n) begin
+        if (write_late_armed) begin
+            write_late_armed = 1'b0;
+            write_late_edges = 4;
+        end
+    end
+
+    always @(negedge core_clk) begin
+        if (write_late_edges > 0) begin
+            write_late_edges--;
+            if (dut.u_pkt_fifo.u_write_gray_sync.stage[write_last_stage - 1] === 4'd0
+                && dut.u_pkt_fifo.write_gray_synced !== 4'd0) begin
+                write_late_edges = 0;
+                write_held = dut.u_pkt_fifo.write_gray_synced;
+                @(negedge core_clk);
+                force dut.u_pkt_fifo.write_gray_synced = write_held;
+                if (dut.u_pkt_fifo.u_write_gray_sync.stage[write_last_stage] !== 4'd0)
+                    fail($sformatf("late resolution found the write pointer's synchronizer at %h, not cleared, at %t",
+                                   dut.u_pkt_fifo.u_write_gray_sync.stage[write_last_stage], $realtime));
+                @(posedge core_clk);
+                if (dut.u_pkt_fifo.write_gray_synced !== write_held)
+                    fail($sformatf("late resolution did not hold write_gray_synced at %t", $realtime));
+                @(negedge core_clk);
+                release dut.u_pkt_fifo.write_gray_synced;
+                #0.001;
+                if (dut.u_pkt_fifo.write_gray_synced !== dut.u_pkt_fifo.u_write_gray_sync.stage[write_last_stage])
+                    fail($sformatf("write_gray_synced did not follow its synchronizer after the release at %t",
+                                   $realtime));
+                write_late_applied = 1'b1;
+            end
+        end
+    end
+
     // Command words, with random bits in every field that the command ignores
     function automatic bit already_sent(logic [63:0] word);
         foreach (host_queue[i])
@@ -612,18 +670,20 @@ module bsc_fabric_reset_tb;
 
     // Short pulses
     // Which halves saw the pulse, by the falls of the fabric domain's reset
-    // and of the core side's synchronized one
+    // and of the core half's synchronizer of the pin. The core half also
+    // stops on the fabric domain's reset, so fabric_rst_synced_n falls for
+    // every pulse that the fabric half sees and cannot tell the two apart.
     bit fabric_saw = 1'b0;
     bit core_saw = 1'b0;
 
     always @(negedge dut.fabric_reset_n)
         fabric_saw = 1'b1;
 
-    always @(negedge dut.u_pkt_fifo.fabric_rst_synced_n)
+    always @(negedge dut.u_pkt_fifo.u_fabric_rst_sync.q)
         core_saw = 1'b1;
 
     string seen_name [4] = '{"neither", "the fabric half alone", "the core half alone", "both halves"};
-    int    short_trials [2] = '{0, 0};
+    int    short_trials [4] = '{0, 0, 0, 0};
     int    short_seen [4] = '{0, 0, 0, 0};
     int    short_after = 0;
     int    short_resumed = 0;
@@ -707,7 +767,7 @@ module bsc_fabric_reset_tb;
         watching = 1'b0;
         host_on = 1'b0;
         host_queue.delete();
-        short_trials[0]++;
+        short_trials[SHORT_DRAIN]++;
     endtask
 
     // Single words into an idle block, from before the fall until after the
@@ -721,7 +781,7 @@ module bsc_fabric_reset_tb;
         fall_time = -1;
     endtask
 
-    task automatic short_idle_trial(int index, longint length, longint phase, longint offset);
+    task automatic short_idle_trial(int kind, string note, longint length, longint phase, longint offset);
         longint reference;
         longint pulse_end;
 
@@ -730,8 +790,7 @@ module bsc_fabric_reset_tb;
             fail($sformatf("the block is not idle before a short trial at %t", $realtime));
             finish_run();
         end
-        start_trial(SHORT, $sformatf("short idle trial %0d, pulse %0.3f ns, a core edge %0.3f ns and the fall %0.3f ns after the same fabric edge",
-                                     index, length / 1000.0, phase / 1000.0, offset / 1000.0));
+        start_trial(SHORT, note);
         strobes_given = 0;
         code_rises = 0;
         code_was_high = 1'b0;
@@ -748,6 +807,8 @@ module bsc_fabric_reset_tb;
             begin
                 #((reference + offset - now_ps()) / 1000.0);
                 pulse(length);
+                if (kind == ALONE_IDLE)
+                    check_placement();
             end
             while (now_ps() < pulse_end + 2 * FABRIC_PERIOD) begin
                 if (host_queue.size() == 0)
@@ -757,7 +818,124 @@ module bsc_fabric_reset_tb;
         join
 
         send_after_pulse();
-        short_trials[1]++;
+        short_trials[kind]++;
+    endtask
+
+    // Pulses for the fabric half alone
+    // A pulse spans one fabric rising edge and fits between two core rising
+    // edges, with EDGE_MARGIN to spare on all three, so that the fabric
+    // domain's reset synchronizer takes it and the core's pin synchronizer
+    // does not. The core edges are moved around each pulse. Half of the
+    // trials also resolve the cleared write pointer one edge late, because
+    // otherwise it reaches the core at the same edge as the read pointer's
+    // clear, and a core half that kept popping through the clear would take
+    // nothing wrong.
+    longint core_rise = -1;
+    longint fabric_rise = -1;
+
+    always @(posedge core_clk)
+        core_rise = now_ps();
+
+    always @(posedge fabric_clk)
+        fabric_rise = now_ps();
+
+    longint alone_length = 0;
+    longint alone_before = 0;
+    longint alone_phase = 0;
+
+    // Length from its slot, then the pulse's place on the fabric edge and
+    // the core edges' place around the pulse
+    function automatic void place_alone(int slot, int count);
+        longint room;
+
+        alone_length = ALONE_MIN_LENGTH + stratified(slot, count, ALONE_MAX_LENGTH - ALONE_MIN_LENGTH + 1);
+        alone_before = EDGE_MARGIN + below(alone_length - 2 * EDGE_MARGIN + 1);
+        room = CORE_PERIOD - alone_length - 2 * EDGE_MARGIN;
+        alone_phase = alone_length - alone_before + EDGE_MARGIN + below(room + 1);
+    endfunction
+
+    function automatic string alone_note(string kind, int index, bit late);
+        return $sformatf("fabric-alone %s trial %0d, pulse %0.3f ns from %0.3f ns before a fabric edge, core edges %0.3f ns before and %0.3f ns after the pulse, write pointer late %s",
+                         kind, index, alone_length / 1000.0, alone_before / 1000.0,
+                         (CORE_PERIOD - alone_phase - alone_before) / 1000.0,
+                         (alone_phase - alone_length + alone_before) / 1000.0, on_off(late));
+    endfunction
+
+    // A pulse that misses its place would test something else, so the run stops
+    task automatic check_placement();
+        longint finish;
+
+        finish = fall_time + pulse_length;
+        if (core_rise > fall_time - EDGE_MARGIN || fabric_rise < fall_time + EDGE_MARGIN
+            || fabric_rise > finish - EDGE_MARGIN)
+            stop($sformatf("the pulse from %t to %t has its last core edge at %t and fabric edge at %t",
+                           fall_time / 1000.0, finish / 1000.0, core_rise / 1000.0, fabric_rise / 1000.0));
+        @(posedge core_clk);
+        if (now_ps() < finish + EDGE_MARGIN)
+            stop($sformatf("the pulse ending at %t has a core edge at %t", finish / 1000.0, $realtime));
+    endtask
+
+    int write_late_trials = 0;
+    int write_late_count = 0;
+
+    task automatic arm_write_late(bit late);
+        write_late_applied = 1'b0;
+        write_late_edges = 0;
+        write_late_armed = late;
+    endtask
+
+    task automatic count_write_late(bit late);
+        write_late_armed = 1'b0;
+        write_late_edges = 0;
+        if (late)
+            write_late_trials++;
+        if (late && write_late_applied)
+            write_late_count++;
+    endtask
+
+    // Drain as in the short drain trials, with the pulse two to nine fabric
+    // edges after the strobe
+    task automatic alone_drain_trial(int index, int slot, bit late);
+        longint edge_time;
+
+        place_alone(slot, ALONE_DRAIN_TRIALS);
+        start_trial(SHORT, alone_note("drain", index, late));
+        strobes_given = 0;
+        code_rises = 0;
+        code_was_high = 1'b0;
+        setup_block(1'b0);
+
+        for (int word = 0; word < BEHIND_ARM; word++)
+            host_queue.push_back(flowing_command());
+        wait_sent(6 + BACKLOG);
+        repeat (4) @(posedge core_clk);
+        @(negedge core_clk);
+        refresh_strobe = 1'b1;
+        strobes_given = 1;
+        @(negedge core_clk);
+        refresh_strobe = 1'b0;
+
+        @(posedge fabric_clk);
+        edge_time = now_ps() + (2 + below(ALONE_DRAIN_EDGES)) * FABRIC_PERIOD;
+        core_align = edge_time + alone_phase;
+        arm_write_late(late);
+        #((edge_time - alone_before - now_ps()) / 1000.0);
+        pulse(alone_length);
+        check_placement();
+
+        send_after_pulse();
+        watching = 1'b0;
+        host_on = 1'b0;
+        host_queue.delete();
+        count_write_late(late);
+        short_trials[ALONE_DRAIN]++;
+    endtask
+
+    task automatic alone_idle_trial(int index, int slot, bit late);
+        place_alone(slot, ALONE_IDLE_TRIALS);
+        arm_write_late(late);
+        short_idle_trial(ALONE_IDLE, alone_note("idle", index, late), alone_length, alone_phase, -alone_before);
+        count_write_late(late);
     endtask
 
     // Summary
@@ -770,8 +948,10 @@ module bsc_fabric_reset_tb;
         for (int kind = 0; kind < 6; kind++)
             counts = {counts, $sformatf(", %s %0d (%0d sent, %0d vacuous)", window_kind[kind], window_trials[kind],
                                         window_sent[kind], window_vacuous[kind])};
-        counts = {counts, $sformatf(", short %0d drain and %0d idle trials (%0d words checked, %0d taking words after the fall, %0d taking words sent after the pulse; pulse seen by",
-                                    short_trials[0], short_trials[1], short_takes, short_after, short_resumed)};
+        counts = {counts, $sformatf(", short %0d drain, %0d idle, %0d fabric-alone drain and %0d fabric-alone idle trials (%0d words checked, %0d taking words after the fall, %0d taking words sent after the pulse, %0d of %0d with the write pointer late; pulse seen by",
+                                    short_trials[SHORT_DRAIN], short_trials[SHORT_IDLE], short_trials[ALONE_DRAIN],
+                                    short_trials[ALONE_IDLE], short_takes, short_after, short_resumed, write_late_count,
+                                    write_late_trials)};
         for (int seen = 3; seen >= 0; seen--)
             counts = {counts, $sformatf(" %s %0d%s", seen_name[seen], short_seen[seen], seen == 0 ? ")" : ",")};
         if (total == 0)
@@ -825,12 +1005,17 @@ module bsc_fabric_reset_tb;
                                    window_trials[kind], window_kind[kind]));
                 end
         if (failures[SHORT] == 0) begin
-            total = short_trials[0] + short_trials[1];
+            total = short_trials[SHORT_DRAIN] + short_trials[SHORT_IDLE] + short_trials[ALONE_DRAIN]
+                    + short_trials[ALONE_IDLE];
             start_trial(SETUP, "coverage");
             if (short_resumed < total * 3 / 4 || short_seen[0] + short_seen[2] < SHORT_MISSED
                 || short_seen[1] + short_seen[3] < total / 2)
                 fail($sformatf("of %0d short trials only %0d took words sent after the pulse, %0d had a pulse that the fabric half missed and %0d one that it saw",
                                total, short_resumed, short_seen[0] + short_seen[2], short_seen[1] + short_seen[3]));
+            start_trial(SETUP, "coverage");
+            if (short_seen[1] < ALONE_MIN || write_late_count < write_late_trials / 2)
+                fail($sformatf("only %0d short pulses were seen by the fabric half alone, and %0d of %0d trials resolved the write pointer late",
+                               short_seen[1], write_late_count, write_late_trials));
         end
     endtask
 
@@ -838,6 +1023,7 @@ module bsc_fabric_reset_tb;
         longint unsigned seed;
         longint phase_ps;
         longint offset_ps;
+        longint length_ps;
 
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
@@ -884,8 +1070,24 @@ module bsc_fabric_reset_tb;
         for (int index = 0; index < SHORT_IDLE_TRIALS && failures[SHORT] < FAIL_LIMIT; index++) begin
             if (index % SESSION_TRIALS == 0 || trial_failed)
                 short_session();
-            short_idle_trial(index, short_length(order[index], SHORT_IDLE_TRIALS),
-                             1 + stratified(index, SHORT_IDLE_TRIALS, CORE_PERIOD - 2), 1 + below(FABRIC_PERIOD - 2));
+            length_ps = short_length(order[index], SHORT_IDLE_TRIALS);
+            phase_ps = 1 + stratified(index, SHORT_IDLE_TRIALS, CORE_PERIOD - 2);
+            offset_ps = 1 + below(FABRIC_PERIOD - 2);
+            short_idle_trial(SHORT_IDLE, $sformatf("short idle trial %0d, pulse %0.3f ns, a core edge %0.3f ns and the fall %0.3f ns after the same fabric edge",
+                                                   index, length_ps / 1000.0, phase_ps / 1000.0, offset_ps / 1000.0),
+                             length_ps, phase_ps, offset_ps);
+        end
+
+        // Pulses for the fabric half alone
+        shuffle(ALONE_DRAIN_TRIALS);
+        for (int index = 0; index < ALONE_DRAIN_TRIALS && failures[SHORT] < FAIL_LIMIT; index++)
+            alone_drain_trial(index, order[index], index % 2 == 1);
+
+        shuffle(ALONE_IDLE_TRIALS);
+        for (int index = 0; index < ALONE_IDLE_TRIALS && failures[SHORT] < FAIL_LIMIT; index++) begin
+            if (index % SESSION_TRIALS == 0 || trial_failed)
+                short_session();
+            alone_idle_trial(index, order[index], index % 2 == 1);
         end
 
         check_coverage();
