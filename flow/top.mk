@@ -36,7 +36,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-synth-beams2 top-floorplan top-place top-early ci-top clean-top \
-	top-stitch top-cts top-spares top-antenna top-grt top-route top-eco top-fill top-gds top-image top-signoff
+	top-stitch top-cts top-spares top-antenna top-grt top-route top-low-nets top-eco top-fill top-gds top-image top-signoff
 top-synth: $(TOP_BUILD)/synth.v
 top-synth-beams2: $(TOP_BUILD)/reports/1_synth_beams2.txt
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -49,6 +49,7 @@ top-spares: $(TOP_BUILD)/4_3_spares.odb
 top-antenna: $(TOP_BUILD)/4_4_antenna.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-low-nets: $(TOP_BUILD)/5_2_low_nets.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-fill: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -76,7 +77,8 @@ $(TOP_BUILD)/stamps/antenna.sha: $(TOP_BUILD)/4_3_spares.odb flow/top/antenna.tc
 $(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_4_antenna.odb flow/top/global_route.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl flow/top/route_prepare.tcl flow/top/spare_keepouts.tcl \
 	flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/low_nets.sha: $(TOP_BUILD)/5_2_route.odb flow/top/low_nets.tcl flow/top/low_nets_select.tcl flow/top/high_wiring.tcl flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_low_nets.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco2.sha: $(TOP_BUILD)/5_3_eco.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/final.tcl flow/top/spare_report.tcl flow/top/spare_keepouts.tcl \
 	flow/common/layer_rc.tcl $(TOP_BACK)
@@ -85,7 +87,7 @@ $(TOP_BUILD)/stamps/image.sha: $(TOP_BUILD)/6_final.def flow/common/layout_image
 $(TOP_BUILD)/stamps/signoff.sha: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds signoff/bsc_top.toml signoff/bsc_top.limits.toml \
 	design.json $(TOP_SDC) $(TOP_RTL)
 $(TOP_BUILD)/stamps/stitch.sha $(TOP_BUILD)/stamps/cts.sha $(TOP_BUILD)/stamps/spares.sha $(TOP_BUILD)/stamps/antenna.sha $(TOP_BUILD)/stamps/grt.sha \
-	$(TOP_BUILD)/stamps/route.sha $(TOP_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/eco2.sha $(TOP_BUILD)/stamps/fill.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
+	$(TOP_BUILD)/stamps/route.sha $(TOP_BUILD)/stamps/low_nets.sha $(TOP_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/eco2.sha $(TOP_BUILD)/stamps/fill.sha: STAMP_FILES = $(TOP_TILE_VIEWS)
 $(TOP_BUILD)/stamps/signoff.sha: STAMP_FILES = $(TOP_TILE_VIEWS) build/tile/6_final.gds
 $(TOP_BUILD)/stamps/gds.sha: STAMP_FILES = build/tile/6_final.gds build/tile/views/bsc_tile.lef
 
@@ -156,6 +158,9 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt.sha
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route.sha
 	$(call top_stage,route,5_2_route)
+
+$(TOP_BUILD)/5_2_low_nets.odb: $(TOP_BUILD)/stamps/low_nets.sha
+	$(call top_stage,low_nets,5_2_low_nets)
 
 # Two ECO rounds, each with its own extraction session
 $(TOP_BUILD)/5_3_eco.odb: export ECO_ROUND = 1

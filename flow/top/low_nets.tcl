@@ -1,0 +1,56 @@
+# bsc_top nets that revision B's patch reads, routed again below Via4
+#
+# Revision B wires its patch on Metal2 to Metal4 with Via4 and above frozen,
+# and a net that gains a load in the patch is routed again on those layers,
+# so any of its wiring on Via4 or above would be lost. Revision A therefore
+# routes these nets on Metal2 to Metal4 once the detailed route is done, by
+# the same held route as revision B's ECO, with every other net fixed. In
+# the first layout with the repaired packet FIFO, armed ran on Metal5 from
+# the refresh control to the decoder, and revision B's frozen check failed
+# on its one Via4. Neither the incremental global route (which keeps the
+# layer range of its first run) nor Metal5 guides moved to Metal3 kept the
+# full detailed route off Metal5 for these nets.
+
+source flow/top/load.tcl
+source flow/common/reports.tcl
+source flow/top/high_wiring.tcl
+
+exec openroad -threads [thread_count] -no_init -no_splash -exit flow/top/low_nets_select.tcl >@ stdout 2>@ stderr
+if {[file size $build/low_nets/nets.txt]} {
+    file delete -force $build/low_nets/route
+    exec flow/top/eco_route.sh $build/5_2_route.odb $build/low_nets/5_2_route.def $build/low_nets/nets.txt \
+        $build/low_nets/route >@ stdout 2>@ stderr
+    read_db $build/low_nets/route/eco_route.odb
+} else {
+    read_db $build/5_2_route.odb
+}
+read_top_corners
+set ::clock_tree_built 1
+read_sdc constraints/bsc_top_func.sdc
+set_propagated_clock [all_clocks]
+read_corner_rc flow/common/layer_rc.tcl {slow 1.12 fast 0.88}
+
+# Checks
+set block [ord::get_db_block]
+set high 0
+foreach name $patch_nets {
+    if {[high_wiring [$block findNet $name]]} {
+        puts "top: $name still runs on Via4 or above"
+        incr high
+    }
+}
+if {$high} {
+    error "low nets: $high nets that revision B reads run on Via4 or above"
+}
+if {[check_antennas -report_file $build/reports/5_2_low_nets_antennas.rpt]} {
+    error "low nets: antenna violations, see $build/reports/5_2_low_nets_antennas.rpt"
+}
+if {![design_is_routed]} {
+    error "low nets: some nets are not routed"
+}
+
+# Reports
+connect_supplies
+estimate_parasitics -global_routing
+report_stage $build/reports 5_2_low_nets
+write_db $build/5_2_low_nets.odb
