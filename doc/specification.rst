@@ -955,7 +955,16 @@ place nearest a track where none crosses it far enough inside, and it
 leaves every input of the gate a Via1 place 0.41 um away. The keep-outs
 stay through the antenna rounds and the routed ECO, and the final stage
 takes them away. The spare access check then reads the final DEF and
-fails on any spare pin without a free Via1 place.
+fails on any spare pin without a free Via1 place. The spare flip-flops get
+no keep-out, because their outputs drive the chains and the ECO mapping
+does not use them.
+
+Revision B's patch reads ``armed``, ``fabric_rst_synced_n``, the decoder's
+``head_valid`` and its ``head_opcode`` bits, and a net that gains a load in
+the patch is routed again below Via4. After the routed ECO rounds, a stage
+of its own (``flow/top/low_nets.tcl``) therefore routes any of these nets
+that the router took onto Via4 or above again on Metal2 to Metal4, by the
+same held route as revision B's ECO, with every other net fixed.
 
 
 Utilization

@@ -49,7 +49,7 @@ top-spares: $(TOP_BUILD)/4_3_spares.odb
 top-antenna: $(TOP_BUILD)/4_4_antenna.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-low-nets: $(TOP_BUILD)/5_2_low_nets.odb
+top-low-nets: $(TOP_BUILD)/5_5_low_nets.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-fill: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -77,10 +77,10 @@ $(TOP_BUILD)/stamps/antenna.sha: $(TOP_BUILD)/4_3_spares.odb flow/top/antenna.tc
 $(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_4_antenna.odb flow/top/global_route.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl flow/top/route_prepare.tcl flow/top/spare_keepouts.tcl \
 	flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/low_nets.sha: $(TOP_BUILD)/5_2_route.odb flow/top/low_nets.tcl flow/top/low_nets_select.tcl flow/top/high_wiring.tcl flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_low_nets.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/low_nets.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/low_nets.tcl flow/top/low_nets_select.tcl flow/top/high_wiring.tcl flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco2.sha: $(TOP_BUILD)/5_3_eco.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/final.tcl flow/top/spare_report.tcl flow/top/spare_keepouts.tcl \
+$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_5_low_nets.odb flow/top/final.tcl flow/top/spare_report.tcl flow/top/spare_keepouts.tcl \
 	flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/6_final.def flow/top/gds_check.py
 $(TOP_BUILD)/stamps/image.sha: $(TOP_BUILD)/6_final.def flow/common/layout_image.py
@@ -159,9 +159,6 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt.sha
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route.sha
 	$(call top_stage,route,5_2_route)
 
-$(TOP_BUILD)/5_2_low_nets.odb: $(TOP_BUILD)/stamps/low_nets.sha
-	$(call top_stage,low_nets,5_2_low_nets)
-
 # Two ECO rounds, each with its own extraction session
 $(TOP_BUILD)/5_3_eco.odb: export ECO_ROUND = 1
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco.sha
@@ -172,6 +169,9 @@ $(TOP_BUILD)/5_4_eco.odb: export ECO_ROUND = 2
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/eco2.sha
 	$(call top_stage,eco_extract,5_4_eco_extract)
 	$(call top_stage,eco,5_4_eco)
+
+$(TOP_BUILD)/5_5_low_nets.odb: $(TOP_BUILD)/stamps/low_nets.sha
+	$(call top_stage,low_nets,5_5_low_nets)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/fill.sha
 	$(call top_stage,final,6_final)

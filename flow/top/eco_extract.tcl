@@ -3,7 +3,7 @@
 source flow/top/load.tcl
 
 set round $::env(ECO_ROUND)
-set input [dict get {1 5_2_low_nets 2 5_3_eco} $round]
+set input [dict get {1 5_2_route 2 5_3_eco} $round]
 set output [dict get {1 5_3_eco 2 5_4_eco} $round]
 read_db $build/$input.odb
 read_top_corners

@@ -5,7 +5,7 @@ source flow/common/reports.tcl
 source flow/top/spare_report.tcl
 source flow/top/spare_keepouts.tcl
 
-read_db $build/5_4_eco.odb
+read_db $build/5_5_low_nets.odb
 read_top_corners
 set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc

@@ -3,13 +3,14 @@
 # Revision B wires its patch on Metal2 to Metal4 with Via4 and above frozen,
 # and a net that gains a load in the patch is routed again on those layers,
 # so any of its wiring on Via4 or above would be lost. Revision A therefore
-# routes these nets on Metal2 to Metal4 once the detailed route is done, by
-# the same held route as revision B's ECO, with every other net fixed. In
-# the first layout with the repaired packet FIFO, armed ran on Metal5 from
-# the refresh control to the decoder, and revision B's frozen check failed
-# on its one Via4. Neither the incremental global route (which keeps the
-# layer range of its first run) nor Metal5 guides moved to Metal3 kept the
-# full detailed route off Metal5 for these nets.
+# routes these nets on Metal2 to Metal4 after the routed ECO rounds, whose
+# detailed routes follow the first global route's guides and would take
+# them back up, by the same held route as revision B's ECO, with every
+# other net fixed. In the first layout with the repaired packet FIFO, armed
+# ran on Metal5 from the refresh control to the decoder, and revision B's
+# frozen check failed on its one Via4. Neither the incremental global route
+# (which keeps the layer range of its first run) nor Metal5 guides moved to
+# Metal3 kept the full detailed route off Metal5 for these nets.
 
 source flow/top/load.tcl
 source flow/common/reports.tcl
@@ -18,11 +19,11 @@ source flow/top/high_wiring.tcl
 exec openroad -threads [thread_count] -no_init -no_splash -exit flow/top/low_nets_select.tcl >@ stdout 2>@ stderr
 if {[file size $build/low_nets/nets.txt]} {
     file delete -force $build/low_nets/route
-    exec flow/top/eco_route.sh $build/5_2_route.odb $build/low_nets/5_2_route.def $build/low_nets/nets.txt \
+    exec flow/top/eco_route.sh $build/5_4_eco.odb $build/low_nets/5_4_eco.def $build/low_nets/nets.txt \
         $build/low_nets/route >@ stdout 2>@ stderr
     read_db $build/low_nets/route/eco_route.odb
 } else {
-    read_db $build/5_2_route.odb
+    read_db $build/5_4_eco.odb
 }
 read_top_corners
 set ::clock_tree_built 1
@@ -42,8 +43,8 @@ foreach name $patch_nets {
 if {$high} {
     error "low nets: $high nets that revision B reads run on Via4 or above"
 }
-if {[check_antennas -report_file $build/reports/5_2_low_nets_antennas.rpt]} {
-    error "low nets: antenna violations, see $build/reports/5_2_low_nets_antennas.rpt"
+if {[check_antennas -report_file $build/reports/5_5_low_nets_antennas.rpt]} {
+    error "low nets: antenna violations, see $build/reports/5_5_low_nets_antennas.rpt"
 }
 if {![design_is_routed]} {
     error "low nets: some nets are not routed"
@@ -52,5 +53,5 @@ if {![design_is_routed]} {
 # Reports
 connect_supplies
 estimate_parasitics -global_routing
-report_stage $build/reports 5_2_low_nets
-write_db $build/5_2_low_nets.odb
+report_stage $build/reports 5_5_low_nets
+write_db $build/5_5_low_nets.odb

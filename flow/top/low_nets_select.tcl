@@ -4,7 +4,7 @@
 source flow/top/load.tcl
 source flow/top/high_wiring.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_4_eco.odb
 set block [ord::get_db_block]
 file mkdir $build/low_nets
 set file [open $build/low_nets/nets.txt w]
@@ -21,4 +21,4 @@ foreach name $patch_nets {
 }
 close $file
 puts "top: $count of [llength $patch_nets] nets that revision B reads run on Via4 or above"
-write_def $build/low_nets/5_2_route.def
+write_def $build/low_nets/5_4_eco.def
