@@ -123,7 +123,7 @@ inside the block, so the figures cover the gates and drivers alone.
 The tile's abstract carries the same figures. The top is built against it,
 so the top's antenna check reads them at the tile inputs, and the top places
 a diode on a net into a tile pin only where its antenna repair needs one
-(332 of its 699 diodes).
+(348 of its 638 diodes).
 
 The slow Liberty view gives each port group at most the pin capacitance
 below.
@@ -135,33 +135,33 @@ below.
    * - ports
      - largest pin capacitance, slow corner
    * - ``pkt_data``
-     - 5.8 fF (``pkt_data[61]``)
+     - 5.0 fF (``pkt_data[63]``)
    * - ``pkt_valid``
      - 4.2 fF
    * - ``pkt_ready``
-     - 3.4 fF
+     - 3.3 fF
    * - ``refresh_strobe``
      - 4.8 fF
    * - ``code_data``
-     - 8.7 fF (``code_data[162]``)
+     - 8.5 fF (``code_data[149]``)
    * - ``code_index``
-     - 3.1 fF (``code_index[2]``)
+     - 7.3 fF (``code_index[2]``)
    * - ``code_valid``
-     - 1.1 fF
+     - 1.3 fF
    * - ``scan_in``
-     - 6.0 fF (``scan_in[3]``)
+     - 3.7 fF (``scan_in[6]``)
    * - ``scan_out``
-     - 1.4 fF (``scan_out[4]``)
+     - 1.4 fF (``scan_out[3]``)
    * - ``scan_en``
-     - 10.6 fF
+     - 8.9 fF
    * - ``test_mode``
      - 3.3 fF
    * - ``core_clk``
-     - 18.5 fF
+     - 18.4 fF
    * - ``fabric_clk``
-     - 88.0 fF
+     - 108.7 fF
    * - ``core_rst_n``
-     - 3.3 fF
+     - 3.4 fF
    * - ``fabric_rst_n``
      - 3.2 fF
 
@@ -326,7 +326,7 @@ trunk from the pin straight up the spine, with branches to the groups of
 registers, the tile clock pins and the SRAM clock pins, balanced at the slow
 corner (see the specification, section Clocks, resets and scan). The
 insertion delay below runs from the clock pin to the clock pins of the top's
-own registers (3,040 on ``core_clk`` and 536 on ``fabric_clk``), and the
+own registers (3,062 on ``core_clk`` and 536 on ``fabric_clk``), and the
 Liberty views carry it in every arc. Their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs give the whole range, which for ``core_clk``
 includes the eight SRAM clock pins and the registers inside the tiles. The
@@ -346,39 +346,39 @@ them.
    * - ``core_clk``
      - slow
      - 0.054 ns
-     - 3.173 ns
-     - 2.875 to 3.273 ns
-     - 2.150 to 3.465 ns
+     - 3.409 ns
+     - 3.192 to 3.585 ns
+     - 2.334 to 3.614 ns
    * - ``core_clk``
      - typical
      - 0.035 ns
-     - 2.010 ns
-     - 1.834 to 2.088 ns
-     - 1.380 to 2.243 ns
+     - 2.129 ns
+     - 1.997 to 2.221 ns
+     - 1.452 to 2.276 ns
    * - ``core_clk``
      - fast
      - 0.024 ns
-     - 1.366 ns
-     - 1.252 to 1.427 ns
-     - 0.934 to 1.509 ns
+     - 1.416 ns
+     - 1.329 to 1.464 ns
+     - 0.962 to 1.491 ns
    * - ``fabric_clk``
      - slow
-     - 0.161 ns
-     - 1.089 ns
-     - 0.995 to 1.191 ns
-     - 0.972 to 1.191 ns
+     - 0.186 ns
+     - 1.126 ns
+     - 1.087 to 1.166 ns
+     - 1.052 to 1.166 ns
    * - ``fabric_clk``
      - typical
-     - 0.097 ns
-     - 0.685 ns
-     - 0.623 to 0.749 ns
-     - 0.611 to 0.753 ns
+     - 0.112 ns
+     - 0.705 ns
+     - 0.681 to 0.728 ns
+     - 0.668 to 0.728 ns
    * - ``fabric_clk``
      - fast
-     - 0.056 ns
-     - 0.449 ns
-     - 0.401 to 0.491 ns
-     - 0.394 to 0.491 ns
+     - 0.066 ns
+     - 0.461 ns
+     - 0.450 to 0.472 ns
+     - 0.437 to 0.472 ns
 
 The transition is what an ``sg13g2_buf_4`` gives at each clock pin, which is
 the driver that the block was signed off with. The Liberty arcs were written
@@ -389,18 +389,18 @@ minimum arcs to the latest of the maximum arcs, over rise and fall.
 
 Each arc is the latency to the earliest or latest sink, and a sink inside a
 tile counts with the tile's own clock-tree arc. For example, the rising
-maximum arc of ``core_clk`` at the typical corner is 2.095 ns, which is
-1.342 ns to the clock pin of ``u_tile[3]`` and 0.753 ns inside it, just
-above the top's latest register (2.088 ns). ``write_timing_model`` alone
+maximum arc of ``core_clk`` at the typical corner is 2.221 ns, the latest
+of the top's own registers, which arrive later than any register inside
+the tiles. ``write_timing_model`` alone
 stops at the tile's clock pin, so the views write the clock-tree arcs again
 from the sinks.
 
-At the typical corner the pin capacitance is 19.4 fF on ``core_clk`` and
-81.4 fF on ``fabric_clk``, and at the fast corner 20.2 and 69.0 fF (the slow
+At the typical corner the pin capacitance is 19.3 fF on ``core_clk`` and
+99.9 fF on ``fabric_clk``, and at the fast corner 20.2 and 83.5 fF (the slow
 figures are in section Outline and pins). In the final database the
 ``core_clk`` pin drives a single ``sg13g2_buf_16``, the root of the trunk,
-over 2.3 fF of wire, and the ``fabric_clk`` pin drives two ``sg13g2_buf_8``
-over 71.7 fF of wire (slow corner extraction). That load is why the same
+over 2.2 fF of wire, and the ``fabric_clk`` pin drives two ``sg13g2_buf_8``
+over 92.3 fF of wire (slow corner extraction). That load is why the same
 driver gives ``fabric_clk`` the slower edge.
 
 The port budgets count from the mean insertion at the block's registers. The
@@ -851,6 +851,52 @@ the routed database against those sites (``make tile-final-bitslice``, into
 same in releases 1.0 and 1.1, all 774 registers lie on their sites
 (0.000 um at most, against 95% within 2 um and none beyond 10 um).
 
+
+Changes in the layout with the repaired packet FIFO
+---------------------------------------------------
+
+Release 1.3's packet FIFO cleared its words with the fabric reset while the
+core side still read them (see the specification, section Clocks, resets
+and scan). The repair changes the FIFO's RTL, so revision A of the top is
+laid out again, by the flow of commit faa9ecf, and revision B is made again
+on it by the same metal-only ECO. The tile is unchanged. Ports, latency,
+outline, pins and supply straps are as in release 1.3. ``fabric_rst_n``
+now also reaches a ``core_clk`` synchronizer, so the Liberty views carry a
+setup arc from it to ``core_clk`` beside the one to ``fabric_clk``. Both
+come from the block's own 8.0 ns bound on its reset inputs, and the chip
+drives the pin as an asynchronous reset as before.
+
+.. list-table:: View changes against release 1.3 (commit 1e231bd)
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - view
+     - level
+     - change and reason
+   * - all
+     - tile
+     - Unchanged, the same layout.
+   * - LEF
+     - top, both revisions
+     - Same outline, obstructions and pins. The gate areas of nine inputs
+       differ with their new port buffers.
+   * - Liberty
+     - top, revision A
+     - The new setup arcs of ``fabric_rst_n`` to ``core_clk``. 1,396 of
+       1,788 tables of the slow view move. The ``core_clk`` clock-tree
+       arcs at the slow corner run from 2.334 to 3.614 ns. The register
+       that ends scan chain 6 and drives the wire to ``scan_out[6]`` is now
+       ``code_data[6]``'s, whose clock-to-output arc is 0.97 ns longer,
+       while ``code_data[12]``'s is 1.45 ns shorter (slow corner). Input
+       setup arcs move by up to 0.70 ns (``pkt_data[59]``).
+   * - Liberty
+     - top, revision B
+     - Equal to revision A's but for the ``core_clk`` maximum clock-tree
+       arcs, 8.6 ps (rise) and 7.3 ps (fall) longer at the slow corner.
+
+The power at the typical corner is 78.07 mW for revision A and 78.08 mW for
+revision B (77.78 mW in release 1.3), with the tiles at 10.51 mW each as
+before.
 
 Changes in the layouts of release 1.3
 -------------------------------------

@@ -1175,3 +1175,9 @@ first attempt. The route touched 30 nets on Metal2 to Metal4 and no clock
 net. Revision B's whole run with ``--record`` passed ``frozen`` with no
 cell added, moved, resized or removed and 30 nets rerouted, and setup
 through the patch is +0.717 ns at the slow corner.
+
+With the repaired packet FIFO, revision A routes the patch's inputs below
+Via4, so the patch taps ``fabric_rst_synced_n`` and ``armed`` directly. It
+takes 10 spares and moves the same two load pins, and the route touched 27
+nets on Metal2 to Metal4 and no clock net at the first attempt. The spare
+flip-flop whose output the check finds covered is set aside.

@@ -453,6 +453,60 @@ estimates until those views come from the routed tile.
      - 0
      - 0
      - unchanged
+   * - :doc:`fifo_reset`, tile rebuilt from an empty build on a new machine
+     - 0e9cb00
+     - tile flow of commit 6ae388d again; whole sign-off SIGNOFF PASS, 29 passed, 10.513 mW, figures equal to its record
+     - +0.275
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - unchanged
+   * - :doc:`fifo_reset`, top revision A with the repaired packet FIFO, first layout
+     - d761bc5
+     - from an empty build; whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open; 78.071 mW; routed ECO 4 cells; 1 of 320 spares covered (a spare flip-flop's Q)
+     - +0.219
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - routed 43.2%
+   * - :doc:`fifo_reset`, top revision B on that revision A
+     - d761bc5
+     - 11 spares, 28 nets; whole sign-off with ``--record``: SIGNOFF FAIL, 30 passed, ``frozen`` failed on one Via4 of ``armed``, which the ECO routed again below Via4
+     - +0.188
+     - 0
+     - +0.038
+     - n/a
+     - 0
+     - unchanged
+   * - :doc:`fifo_reset`, ``low_nets`` stage before the routed ECO, on that route
+     - 2dbcf95
+     - 2 of 7 nets routed again below Via4 in 119 s, 18,713 nets unchanged; the ECO rounds after it put ``armed`` back on Metal5 (revision B's mapping reported it), not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - unchanged
+   * - :doc:`fifo_reset`, top revision A, ``low_nets`` after the routed ECO
+     - faa9ecf
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open; 78.072 mW; routed ECO 4 cells; flat spread 0.412 ns; 1 of 320 spares covered
+     - +0.178
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - routed 43.2%
+   * - :doc:`fifo_reset`, top revision B on that revision A
+     - faa9ecf
+     - 10 spares, 27 nets at the first attempt; whole sign-off with ``--record``: SIGNOFF OPEN, 31 passed, ``frozen`` passed (27 nets rerouted, no cell added, moved, resized or removed), die-area goal open; 78.076 mW
+     - +0.184
+     - 0
+     - +0.038
+     - n/a
+     - 0
+     - unchanged
 
 The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
 empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts

@@ -11,59 +11,80 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-Release 1.3 is the design of commit 1e231bd. It lowers the power of both
-levels with no change of function, latency or port behavior: the tile
-draws 10.513 mW (11.280 mW in release 1.2) and the block 77.782 mW (91.470
-mW). It was first declared at commit 0b2988b, whose routed ECO of
-revision A was 17 cells. The route now takes off the antenna diodes that
-its final wires do not need, and the ECO is 9 cells. The tile is the same
-in both.
+The design on main is release 1.3 with one fault repaired. In release 1.3
+the packet FIFO cleared its words with the fabric reset while the core side
+still read them, so a command with fields that the host never sent could
+execute, and a word transferred just after `fabric_rst_n` fell could still
+execute. The FIFO's words now have no reset, and its core side stops on a
+synchronizer of the `fabric_rst_n` pin itself
+([interface](doc/interface.rst), section Resets;
+[record](runs/fifo_reset.rst)). Revision A of the top is laid out again
+with the repair by the flow of commit faa9ecf, from an empty `build/`, and
+revision B is made again on it by the same metal-only ECO. The tile is
+unchanged. The figures below come from the whole `--record` runs of that
+build (commit 6508236). No clean `make signoff` of this state has been
+run, so it is not a declared release.
 
-One `make signoff` in a fresh clone with `build/` empty rebuilt the tile, both top revisions and their hand-off
-views, ran the `signoff` command on each and ran the project's own checks,
-with 0 of 11 steps failed, in 2 h 29 min at 8 threads
-([excerpt](runs/excerpts/make_signoff_1_3.txt)). The clone was made at
-commit d8b8a22 and moved to 1e231bd, which adds only the views that the
-`rebuilt` check compares, while its top route ran and before its first
-sign-off step of the top, so every stage input is the same in both
-commits. Its final DEFs of the tile and of both top revisions equal those
-of the build on which the `--record` runs were made (date lines left out),
-and its views equal the committed ones. As for the first declaration,
-revision B's ECO and views were made by hand in that clone once revision
-A's GDS was written, and the three release runs were started on their
-finished levels before the loop had ended (see the
-[runs table](runs/runs.rst)). Later commits change only the documents and
-run records.
-
-Releases 1.2, 1.1 and 1.0 are still built from their own commits: check
-out 48dbd69, b11ca5c or e5e648d and run `make signoff` there. The first
-declaration of release 1.3 is built the same way from 0b2988b. Their figures
-stay in the [runs table](runs/runs.rst).
+Release 1.3 is the design of commit 1e231bd, declared from one clean
+`make signoff` (0 of 11 steps failed, 2 h 29 min at 8 threads,
+[excerpt](runs/excerpts/make_signoff_1_3.txt)) and its release runs
+([release runs](runs/excerpts/release_1_3.txt)). It lowered the power of
+both levels with no change of function: the tile from 11.280 to 10.513 mW
+and the block from 91.470 to 77.782 mW. Releases 1.3, 1.2, 1.1 and 1.0 are
+still built from their own commits: check out 1e231bd, 48dbd69, b11ca5c or
+e5e648d and run `make signoff` there. The first declaration of release 1.3
+is built the same way from 0b2988b. Their figures stay in the
+[runs table](runs/runs.rst).
 
 The top comes in two revisions with the same pins, outline and supplies:
 revision A carries 320 spare cells, and revision B adds the ABORT command
 (opcode 6) to revision A's routed top as a metal-only ECO wired from those
 spares.
 
-The design is **not signed off**. The tile is: `signoff run --release` of
-`bsc_tile` gives SIGNOFF PASS, 29 passed ([release runs](runs/excerpts/release_1_3.txt)).
-Each top revision passes every check but one goal, the die area, so its
-whole run reads SIGNOFF OPEN and `--release` reads SIGNOFF FAIL on that goal alone (revision A 31 passed, revision B 32 passed)
-([revision A](runs/excerpts/top_signoff_1_3.txt),
-[revision B](runs/excerpts/revb_signoff_1_3.txt), `--record` runs of the
-main build; [release runs](runs/excerpts/release_1_3.txt)). Revision B's run includes
-the `frozen` check against revision A's routed database: no cell added,
-moved, resized or removed, 30 nets rerouted, which are exactly the nets
-whose pins the ECO changed, none of them a clock net, and Via4 to
-TopMetal2 unchanged. The open items are:
+The design is **not signed off**. The tile is: its whole run on this build
+gives SIGNOFF PASS, 29 passed, as its `--release` run did for release 1.3
+([release runs](runs/excerpts/release_1_3.txt)). Each top revision passes
+every check but one goal, the die area, so its whole run reads SIGNOFF OPEN
+(revision A 30 passed, revision B 31 passed;
+[revision A](runs/excerpts/top_signoff_fifo.txt),
+[revision B](runs/excerpts/revb_signoff_fifo.txt), `--record` runs).
+Revision B's run includes the `frozen` check against revision A's routed
+database: no cell added, moved, resized or removed, 27 nets rerouted, which
+are exactly the nets whose pins the ECO changed, none of them a clock net,
+and Via4 to TopMetal2 unchanged. The project's own spare access check fails
+on one spare flip-flop. The open items are:
 
 | item | measured | target | cause |
 |---|---|---|---|
 | top die area | 2,901,471 um2 (2,693.28 x 1,077.30 um) | at most 2,800,000 um2 | two outlines within the goal overflowed at placement (10,806 and 5,691 edges); the spine and the south strip need about 210 um and 145 um beside the fixed SRAM block, and the area-recovery budget shows no lever that closes it ([outline record](runs/top_outline.rst)) |
-| top utilization | 42.8% routed with the spares, 36.5% placed | 52% (41.6% placed) | the same outline |
+| top utilization | 43.2% routed with the spares, 36.9% placed | 52% (41.6% placed) | the same outline |
 | tile power | 10.513 mW | at most 10.15 mW | three levers run: clock leaves and power recovery are kept; a shallow tree trial read 9.863 mW but its slow insertion (1.059 to 1.161 ns), earliest register (-0.045 ns) and utilization (56.5%) miss their limits, and taking it needs a narrower tile and a new top layout ([power recovery record](runs/power_recovery.rst)) |
+| spare pins reachable (own check) | 1 of 320 spares with a covered pin | none | the Q output of the spare flip-flop `spare_spine_4_dff`, which its scan net reaches while other nets' Metal2 covers every track over it; the route keeps a track over each spare gate's output but not over the flip-flops, which the ECO mapping does not use ([record](runs/fifo_reset.rst)) |
 
-### Changes since release 1.2
+### Changes since release 1.3
+
+- Packet FIFO: the entry words have no reset, the core side stops its pops
+  on a synchronizer of the `fabric_rst_n` pin, and its read pointer clears
+  only on the synchronized fabric reset, so the decoder never takes a
+  partly cleared word and a word transferred after the fall never
+  executes. A shorter pulse than the minimum may lose words but never
+  repeats or invents one. SDC comments and the crossing reasons of both
+  top configurations say what is now true.
+- Own check `fabric_reset` (Icarus on the RTL, in `make ci` and
+  `make own-checks`): drains, words at the first three fabric edges after
+  the fall over the clock phases with late resolution, and short pulses.
+  It fails on release 1.3's FIFO, on that FIFO with only the clear removed,
+  with the read pointer cleared on the pin, and with the clear
+  synchronizer stuck at 1 (the one mutant that the locked bench leaves
+  alive).
+- Top flow: a `low_nets` stage after the routed ECO routes the inputs of
+  revision B's ABORT decode below Via4 by the held route, because the ECO
+  must route a net again when it adds a load to it; on the first layout
+  with the repair, `armed` ran on Metal5 and revision B's `frozen` failed.
+- Revision A laid out again: routed ECO 4 cells, revision B 10 spares and
+  27 nets ([record](runs/fifo_reset.rst)).
+
+### Changes in release 1.3, since release 1.2
 
 - Power breakdown stage (`make power-breakdown`): each level's sign-off
   power by group, unit, drive strength and clock-net capacitance, from
@@ -119,46 +140,45 @@ TopMetal2 unchanged. The open items are:
 
 ## Power
 
-Both columns come from the breakdown stage on the release runs of each
-release's clean build (release 1.2, commit 48dbd69) or on the whole
-`--record` runs of release 1.3's main build (top flow of commit d8b8a22),
-whose databases the clean build repeats exactly (its final DEFs equal
-theirs). The typical corner and each level's own
-bench workload are the sign-off power check's.
+The release columns come from the breakdown stage on the release runs of
+release 1.2's clean build (commit 48dbd69) and on the whole `--record` runs
+of release 1.3's main build (top flow of commit d8b8a22). The last column
+is the block laid out again with the repaired packet FIFO (top flow of
+commit faa9ecf, `--record` runs of commit 6508236). The typical corner and
+each level's own bench workload are the sign-off power check's.
 
-| level and group, typical corner | release 1.2 | release 1.3 | target |
-|---|---|---|---|
-| tile, total | 11.280 mW | 10.513 mW | at most 10.15 mW (missed) |
-| tile, clock tree buffers | 2.531 mW | 1.836 mW | |
-| tile, flip-flop clock pins | 2.846 mW | 2.824 mW | |
-| tile, registers' data and outputs | 3.416 mW | 3.413 mW | |
-| tile, combinational logic | 2.461 mW | 2.414 mW | |
-| block, total | 91.470 mW | 77.782 mW | at most 84.2 mW (met) |
-| block, clock tree buffers and gates | 13.898 mW | 9.316 mW | |
-| block, flip-flop clock pins | 7.367 mW | 6.170 mW | |
-| block, registers and combinational logic | 9.415 mW | 8.730 mW | |
-| block, SRAM access on `A_CLK` | 10.891 mW | 10.891 mW | stated |
-| block, SRAM input pins | 4.779 mW | 0.625 mW | |
-| block, four tiles at their own run's power | 45.121 mW | 42.050 mW | |
+| level and group, typical corner | release 1.2 | release 1.3 | repaired FIFO | target |
+|---|---|---|---|---|
+| tile, total | 11.280 mW | 10.513 mW | 10.513 mW | at most 10.15 mW (missed) |
+| tile, clock tree buffers | 2.531 mW | 1.836 mW | 1.836 mW | |
+| tile, flip-flop clock pins | 2.846 mW | 2.824 mW | 2.824 mW | |
+| tile, registers' data and outputs | 3.416 mW | 3.413 mW | 3.413 mW | |
+| tile, combinational logic | 2.461 mW | 2.414 mW | 2.414 mW | |
+| block, total | 91.470 mW | 77.782 mW | 78.072 mW | at most 84.2 mW (met) |
+| block, clock tree buffers and gates | 13.898 mW | 9.316 mW | 9.306 mW | |
+| block, flip-flop clock pins | 7.367 mW | 6.170 mW | 6.179 mW | |
+| block, registers and combinational logic | 9.415 mW | 8.730 mW | 9.020 mW | |
+| block, SRAM access on `A_CLK` | 10.891 mW | 10.891 mW | 10.891 mW | stated |
+| block, SRAM input pins | 4.779 mW | 0.625 mW | 0.625 mW | |
+| block, four tiles at their own run's power | 45.121 mW | 42.050 mW | 42.050 mW | |
 
-Revision B draws 77.786 mW. The [power recovery record](runs/power_recovery.rst)
-gives the levers and trials.
+Revision B draws 78.076 mW. The [power recovery record](runs/power_recovery.rst)
+gives the levers and trials of release 1.3.
 
 ## Targets
 
-This table is release 1.3's. Every figure comes from the whole `--record`
-runs of the main build (tile flow of commit 6ae388d with its record of
-commit 0b2988b, top flow of commit d8b8a22 with its records and views of
-commit 1e231bd and later) or from the own checks on that build, unless the
-row names another run. The clean `make signoff` of 1e231bd and the release
-runs on its build repeat these layouts exactly (final DEFs and views
-equal), so the figures are those of release 1.3. The [runs table](runs/runs.rst) lists them.
-"Sign-off" is that level's whole `signoff run` with `--record`; revision A
-and B are the top's two revisions.
+This table is of the design on main, release 1.3 with the repaired packet
+FIFO. Every top figure comes from the whole `--record` runs of the main
+build at commit 6508236 (top flow of commit faa9ecf, laid out from an empty
+`build/`) or from the own checks on that build, and every tile figure from
+the tile's whole run on the same build, which equals its record of commit
+0b2988b, unless the row names another run. The [runs table](runs/runs.rst)
+lists them. "Sign-off" is that level's whole `signoff run`; revision A and
+B are the top's two revisions.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | tile sign-off and tile release run |
+| tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (with `--release` in release 1.3) | tile sign-off; release 1.3's release run |
 | tile setup, slow corner, 5% OCV | slack >= 0 | +0.275 ns | tile sign-off |
 | tile hold, fast corner | slack >= 0 | +0.059 ns | tile sign-off |
 | tile DRC, LVS, antennas, routing | clean | 0 markers, LVS pass, 0, 0 | tile sign-off |
@@ -171,27 +191,27 @@ and B are the top's two revisions.
 | tile layers | Metal1-4 signals, grid on Metal5 | met | tile sign-off, floorplan check |
 | bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | tile bit-slice report on the routed tile (main build of the tile flow of commit 6ae388d, [excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | tile bit-slice report |
-| top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed, `frozen` included; die-area goal open in both; `--release`: SIGNOFF FAIL on that goal alone, 31 (A) and 32 (B) passed | top sign-off of each revision and its release run |
-| top setup, slow corner, 5% OCV | slack >= 0 | A +0.307 ns, B +0.303 ns (+0.717 ns through the patch) | top sign-off; revision B's final stage |
-| top hold, every mode and corner | slack >= 0 | A +0.048 ns, B +0.048 ns (fast) | top sign-off |
+| top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed, `frozen` included; die-area goal open in both | top sign-off of each revision |
+| top setup, slow corner, 5% OCV | slack >= 0 | A +0.178 ns, B +0.184 ns (+1.530 ns through the patch) | top sign-off; revision B's final stage |
+| top hold, every mode and corner | slack >= 0 | A +0.038 ns, B +0.038 ns (fast) | top sign-off |
 | top slew, capacitance and fanout limits | none over | none over, every corner, both revisions | top sign-off |
-| top routed ECO | about ten cells | 9 cells: 5 drivers sized, 2 drive buffers, 2 fanout buffers for nets over 8 loads with their diodes (and 2 diodes from the ECO's own antenna round) | top ECO rounds ([power recovery record](runs/power_recovery.rst)) |
+| top routed ECO | about ten cells | 4 cells: 2 drivers sized, 1 drive buffer, 1 fanout buffer for a net over 8 loads with its diodes (and 1 diode from the ECO's own antenna round) | top ECO rounds ([record](runs/fifo_reset.rst)) |
 | top antennas, tile pins included | none | 0, both revisions | top sign-off |
-| top router violations | 0 | 0 | top route, both ECO rounds and revision B's ECO route |
+| top router violations | 0 | 0 | top route, both ECO rounds, `low_nets` and revision B's ECO route |
 | top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass, both revisions | top sign-off |
-| top static IR drop | at most 2% (of 3%) | 0.255%, both revisions | top sign-off |
-| top power, sustained workload | at most 84.2 mW | A 77.782 mW, B 77.786 mW for the whole block, tiles and SRAMs included, SRAM access on `A_CLK` 10.891 mW (typical corner) | top sign-off, breakdown stage |
+| top static IR drop | at most 2% (of 3%) | 0.256%, both revisions | top sign-off |
+| top power, sustained workload | at most 84.2 mW | A 78.072 mW, B 78.076 mW for the whole block, tiles and SRAMs included, SRAM access on `A_CLK` 10.891 mW (typical corner) | top sign-off, breakdown stage |
 | top die area | at most 2,800,000 um2 | 2,901,471 um2 (open) | top sign-off |
-| spares in the top | about 2% of the cells, every region | 320 (1.97% of 16,271), in all six regions, counted on the routed database | final stage of revision A |
-| spare pins reachable | none covered | 0 of 320 spares with a covered pin | own check (spare access) |
+| spares in the top | about 2% of the cells, every region | 320 (1.97% of 16,277), in all six regions, counted on the routed database | final stage of revision A |
+| spare pins reachable | none covered | 1 of 320 spares with a covered pin, the Q output of a spare flip-flop (pending) | own check (spare access) |
 | spares moved by their own stage | none but the spares | none of the tree stage's cells | spares stage |
 | revision B, cells added, moved, resized | 0 | 0, 0, 0 (and none removed) | revision B sign-off, `frozen` |
-| revision B, nets rerouted | the nets whose pins change, no clock net | 30, the ECO's 30 touched nets, no clock net | revision B sign-off, `frozen`; ECO route check |
-| revision B, spares used and layers changed | listed | 12 spares (9 of the decoder's cluster, `spare_south_5_and2_1_0`, `spare_south_2_or2_1_0`, `spare_south_2_buf_4_0`); wires on Metal2 to Metal4 with Via1 to Via3; Via4 to TopMetal2 frozen and unchanged | revision B's ECO stage; sign-off, `frozen` |
+| revision B, nets rerouted | the nets whose pins change, no clock net | 27, the ECO's 27 touched nets, no clock net | revision B sign-off, `frozen`; ECO route check |
+| revision B, spares used and layers changed | listed | 10 spares (8 of cluster `spare_south_5` beside the decoder, `spare_decoder_0_and2_1_0`, `spare_south_2_or2_1_0`); wires on Metal2 to Metal4 with Via1 to Via3; Via4 to TopMetal2 frozen and unchanged | revision B's ECO stage; sign-off, `frozen` |
 | revision B bench on revision B, on revision A | passes, fails | 12 of 12 runs pass; the three ABORT tests fail on revision A's RTL | revision B sign-off, bench; `tests/cases/revb_bench_on_revision_a.sh` |
 | revision A bench, unchanged | passes | 12 of 12 runs | revision A sign-off, bench |
 | outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | floorplan check, final |
-| top utilization | 52% | 42.8% routed, 36.5% placed (open) | floorplan check, final and placed |
+| top utilization | 52% | 43.2% routed, 36.9% placed (open) | floorplan check, final and placed |
 | channels between tiles | at most 30 um | 18.90 um | floorplan check, final |
 | pin edges | packets west, codes east, test south | met | floorplan check, final |
 | first code after strobe | at most 14 cycles | 12 | top sign-off, bench |
@@ -199,18 +219,30 @@ and B are the top's two revisions.
 | every code at its fixed cycle, all four tiles, final netlists | pass | pass, on the final netlists, both revisions | top sign-off, gate simulation |
 | mutants, top bench | 26 of 30, 70% of control | 100% and 100% of control, both revisions | top sign-off |
 | coverage | 90% lines and branches | 100%, 100%, both revisions | top sign-off |
-| flat timing, both levels linked | slack >= 0 | setup A +0.307 ns, B +0.303 ns, hold +0.041 ns, both modes and corners | own check |
-| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.457 ns, -0.011 ns (A) and -0.012 ns (B) (slow) | own check |
-| flat latest clock arrival | at most 4.0 ns | 3.759 ns (slow) | own check |
+| flat timing, both levels linked | slack >= 0 | setup A +0.178 ns, B +0.184 ns, hold +0.041 ns, both modes and corners | own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.412 ns (A) and 0.421 ns (B), -0.008 ns (A) and -0.010 ns (B) (slow) | own check |
+| flat latest clock arrival | at most 4.0 ns | 3.788 ns (A), 3.797 ns (B) (slow) | own check |
 | scan shift, every chain, final netlists | pass | pass, both revisions (8 top chains, 1,020 flip-flops in each core chain with the 20 spare flip-flops; tile chain, 778) | own check |
 | no unknown control output after reset | pass | pass | own check (xcheck) |
 | SRAM inputs held while a half is idle | pass | pass | own check (feeder idle pins) |
+| fabric reset: no word taken half cleared, repeated or invented, no word sent after the fall executed | pass | pass, 3 seeds; fails on four bad inputs | own check (fabric reset) |
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
-| static IR drop, tile plus top | at most 3% | 0.344% | own check (IR sum) |
+| static IR drop, tile plus top | at most 3% | 0.346% | own check (IR sum) |
 | Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
-| landing check time | about 20 minutes | 11 min 45 s on a clean clone of commit a684673 with an empty HOME, its first minutes beside the clean `make signoff` | `.ci/run` |
+| landing check time | about 20 minutes | 11 min 35 s on a clean clone of commit faa9ecf with an empty HOME | `.ci/run` |
 
 ## What is closed
+
+Since release 1.3:
+
+- The packet FIFO's fabric reset: the decoder never takes a partly cleared
+  word, a word transferred after `fabric_rst_n` falls never executes, and a
+  pulse shorter than the minimum never repeats or invents a word, checked
+  by the own check `fabric_reset` and its four bad inputs. It also kills
+  the one mutant that the locked top bench leaves alive.
+- Revision A laid out again with the repair, and revision B made again on
+  it by the metal-only ECO with `frozen` passed, after the inputs of its
+  patch were routed below Via4 in revision A.
 
 Release 1.3:
 
@@ -268,7 +300,13 @@ Release 1.2:
   `signoff/pending`, as in release 1.2. The area-recovery budget in the
   [outline record](runs/top_outline.rst) shows no lever that closes either.
 - Spare flip-flops are not kept clear by the route: their outputs drive
-  the scan chains, and the ECO mapping does not use them.
+  the scan chains, and the ECO mapping does not use them. On this layout
+  one spare flip-flop's Q is covered, so the spare access check fails
+  (`signoff/pending`, key `spare_access`).
+- The sign-off mutation run lists one survivor on the locked top bench
+  (the FIFO's clear synchronizer stuck at 1 in the pop enable). The locked
+  bench cannot change, and the own check `fabric_reset` fails on it.
+- No clean `make signoff` has been run on this state, and no release run.
 - A touched net that loses a pin and runs on Via4 or above cannot be
   routed again without changing those layers; the mapping reports it, and
   revision B has none.
@@ -277,7 +315,9 @@ Release 1.2:
 
 The RTL is frozen at commit 9f7dacc (the last change gave lane 3's row
 seeds the same single adder as the other lanes). From here on an RTL change
-needs a reason from a report, a review or a failing test. The sizes that
+needs a reason from a report, a review or a failing test. Since then, the
+feeder's idle-pin gating of release 1.3 and the packet FIFO's fabric-reset
+repair (commit d761bc5, in the review table) are the RTL changes. The sizes that
 the measured routed cell areas and the utilization targets give are:
 
 | level | routed cell area | at its target | outline |
@@ -299,7 +339,8 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit. The test command, which
     make ci
 
 It runs the function checks of both levels (design, bench, mutants and
-coverage) and those of revision B's top on its patched copy, synthesis through placement of the tile and of the top with the
+coverage), those of revision B's top on its patched copy, the fabric reset
+check, synthesis through placement of the tile and of the top with the
 early sign-off check of each, and the floorplan target check of both placed
 levels. The top is placed there in `build/ci/top` against an abstract and
 Liberty written from the placed tile (`make tile-abstract`), whose timing is
@@ -307,7 +348,7 @@ an estimate (ideal clock, placement wires), so that the landing check need
 not route the tile. Other targets: `make tile-final` (tile to GDS and its
 views for the top), `make tile-signoff` (whole sign-off of the tile),
 `make top-gds` (top revision A to GDS, through two ECO rounds on the
-routed database), `make views` (the hand-off views of the tile and of
+routed database and the `low_nets` stage), `make views` (the hand-off views of the tile and of
 revision A, listed in the integration notes), `make revb-function`
 (revision B's RTL and bench, patched in `build/revb/src`, under the same
 function checks), `make revb-gds` (revision B by the metal-only ECO on
@@ -315,7 +356,7 @@ revision A's routed top, to GDS), `make views-revb`, `make top-signoff`,
 `make revb-signoff`, `make power-breakdown` (each level's sign-off power
 by group, unit, drive strength and clock-net capacitance, from its whole
 sign-off run), `make own-checks` (the project's own scripts, among them the
-feeder's idle-pin check and the spare access check) and `make signoff`, which runs all of them.
+feeder's idle-pin check, the fabric reset check and the spare access check) and `make signoff`, which runs all of them.
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. On a clean clone `make signoff` takes two and a half to
 three and a half hours at 8 threads (2 h 29 min and 3 h 21 min for the two
