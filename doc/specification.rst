@@ -532,10 +532,10 @@ The placement follows these rules:
   edge, with ``code_index`` and ``code_valid`` beside them. The packet port,
   the strobe and the fabric clock and reset are on the west edge, and the test
   ports, ``core_clk`` and ``core_rst_n`` on the south edge.
-* The tile's abstract gives every input its gate area and every output its
-  diffusion area, so the top's antenna repair puts a ``sg13g2_antennanp``
-  diode at a tile pin only where a net into it is over the ratio. The
-  channel mouths get soft placement blockages.
+* A ``sg13g2_antennanp`` diode is placed beside every tile input, the clock
+  included, beside every top gate that a tile output drives, and beside
+  every SRAM input that logic drives (see Antennas below). The channel
+  mouths get soft placement blockages.
 
 The outline is sized from the cell counts. Our count of registers and adders
 gives about 9,000 cells per tile (1,000 of them flip-flops) and 10,000 in the
@@ -966,6 +966,30 @@ of its own (``flow/top/low_nets.tcl``) therefore routes any of these nets
 that the router took onto Via4 or above again on Metal2 to Metal4, by the
 same held route as revision B's ECO, with every other net fixed.
 
+
+Antennas
+--------
+
+The abstracts of the tile and the SRAM give the gate and diffusion area
+behind each pin but none of the wire inside, and a diode or driver protects
+a gate only from the metal layer that joins them. A top wire into a tile
+pin therefore adds to the gates inside the tile on the pin's layer, where
+the top's antenna check cannot see them, and the SRAM's own wire behind an
+input takes up to 41% of the ratio. The antenna stage of the top, before
+global route, places one diode beside each tile input (281 a tile) and each
+top gate that a tile output drives, and one beside each SRAM input with a
+logic driver (141 a macro). A tied SRAM input has its tie cell 2 um away,
+whose diffusion joins it on the pin's own layer or below, and gets none.
+The diodes are set against the block's edge or beside their gate and
+legalized with every other cell locked, and the stage stops if a net ends
+over the fanout limit of 8 with them. The route stages then repair what
+the wires still need as before.
+
+The GDS of each level is checked against the kit's antenna deck, changed
+so that a diode or driver counts only from the layer that joins it (the
+kit's deck credits a diode to every layer of its net). The check reads
+every metal and gate of the tiles and SRAMs, takes about half an hour on
+the top and fails on any gate at or over a ratio.
 
 Utilization
 -----------

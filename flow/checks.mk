@@ -9,7 +9,7 @@ CHECKS_STA := timeout 3600 sta -threads 3 -no_init -no_splash -exit
 CHECKS_FLAT := check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
 CHECKS_FLAT_REVB := check-flat-revb-func-slow check-flat-revb-func-fast check-flat-revb-shift-slow check-flat-revb-shift-fast
 OWN_CHECKS := check-xcheck check-feeder-idle check-fabric-reset check-scan-tile check-scan-top $(CHECKS_FLAT) check-tm2-tile check-tm2-top check-ir \
-	check-spare-access check-scan-revb $(CHECKS_FLAT_REVB)
+	check-spare-access check-scan-revb $(CHECKS_FLAT_REVB) check-antenna-tile check-antenna-top check-antenna-revb
 
 .PHONY: own-checks own-checks-cases $(OWN_CHECKS)
 
@@ -93,6 +93,20 @@ check-spare-access:
 	@python3 flow/top/eco_pin_access.py --check build/top/6_final.def \
 		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $(CHECKS_BUILD)/spare_access.txt
 
+# Antenna ratios of each GDS, the wire inside the tiles and SRAMs included,
+# a diode or driver counting only from the metal that joins it
+check-antenna-tile:
+	@echo "check: antennas of the GDS, tile"
+	@$(PYTHON_EXE) flow/checks/antenna_gds.py build/tile/6_final.gds bsc_tile $(CHECKS_BUILD)/antenna_tile
+
+check-antenna-top:
+	@echo "check: antennas of the GDS, top"
+	@$(PYTHON_EXE) flow/checks/antenna_gds.py build/top/6_final.gds bsc_top $(CHECKS_BUILD)/antenna_top
+
+check-antenna-revb:
+	@echo "check: antennas of the GDS, top revision B"
+	@$(PYTHON_EXE) flow/checks/antenna_gds.py build/revb/6_final.gds bsc_top $(CHECKS_BUILD)/antenna_revb
+
 # Bad inputs
 # Each case must fail its check. The TopMetal2 case also runs a good input,
 # and passes only when the good one passes and the bad one fails.
@@ -117,5 +131,7 @@ own-checks-cases:
 	done; \
 	echo "case: tests/cases/tm2_spacing_cases.py"; \
 	$(PYTHON_EXE) tests/cases/tm2_spacing_cases.py || failed=$$((failed + 1)); \
+	echo "case: tests/cases/antenna_gds_cases.py"; \
+	$(PYTHON_EXE) tests/cases/antenna_gds_cases.py || failed=$$((failed + 1)); \
 	echo "own check cases: $$failed unexpected"; \
 	test $$failed -eq 0
