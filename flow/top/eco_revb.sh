@@ -42,8 +42,25 @@ for attempt in 1 2 3 4 5 6 7 8; do
         exit 0
     fi
 
-    # Spares inside a router violation's box
+    # Spares whose inputs stay over the antenna ratio
+    # The ECO route can only jump a wire to a higher layer within Metal2 to
+    # Metal4, and a long Metal3 run gets no jumper there. The spare at the
+    # end of such a wire is set aside, so that the next mapping takes one
+    # nearer its driver (an OR2 967 um from its buffer reads about 400
+    # against 200 on Metal3).
     report=$attempt_folder/route/reports/drc.rpt
+    antennas=$attempt_folder/route/reports/antennas.rpt
+    if [ ! -s $report ] && [ -s $antennas ]; then
+        blocked=$(sed -n 's|^ *Pin: *\(spare_[a-z]*_[0-9]*_[a-z0-9_]*\)/.*|\1|p' $antennas | sort -u)
+        if [ -z "$blocked" ]; then
+            echo "revb: the route failed on antennas at no spare, see $antennas"
+            exit 1
+        fi
+        echo "$blocked" | tee -a $exclude | sed 's/^/revb: over the antenna ratio, set aside /'
+        continue
+    fi
+
+    # Spares inside a router violation's box
     test -s $report || { echo "revb: the route failed without a router violation"; exit 1; }
     blocked=$(python3 - $report $attempt_folder/spares_used.txt <<'PYTHON'
 import re
