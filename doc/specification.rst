@@ -981,14 +981,25 @@ top gate that a tile output drives, and one beside each SRAM input with a
 logic driver (141 a macro). A tied SRAM input has its tie cell 2 um away,
 whose diffusion joins it on the pin's own layer or below, and gets none.
 The diodes are set against the block's edge or beside their gate and
-legalized with every other cell locked, and the stage stops if a net ends
-over the fanout limit of 8 with them. The route stages then repair what
-the wires still need as before.
+legalized with every other cell locked. A net that the diodes take over
+the fanout limit of 8 has its loads split behind new buffers, each diode
+staying with the pin that it protects (212 buffers on 111 nets, most of
+them the SRAM mask nets), and the stage stops if a net is still over 8.
+The route stages then repair what the wires still need as before.
+
+A diode beside a tile pin protects the gates behind the pin only where
+the router joins it to the pin on Metal3 or below. The ``low_nets`` stage
+therefore reads the top's antenna check for every net into a tile input,
+and a net whose Metal3 at a tile pin joins no diode or driver and is over
+100 of the ratio there is routed again on Metal2 and Metal3 alone, by the
+same held route as revision B's ECO. The 100 leaves room for the tile's
+own wire behind an input, which reaches 90 on Metal3 (the kit's deck on
+the tile's GDS). The stage stops if such a net remains.
 
 The GDS of each level is checked against the kit's antenna deck, changed
 so that a diode or driver counts only from the layer that joins it (the
 kit's deck credits a diode to every layer of its net). The check reads
-every metal and gate of the tiles and SRAMs, takes about half an hour on
+every metal and gate of the tiles and SRAMs, takes about ten minutes on
 the top and fails on any gate at or over a ratio.
 
 Utilization

@@ -77,7 +77,7 @@ $(TOP_BUILD)/stamps/antenna.sha: $(TOP_BUILD)/4_3_spares.odb flow/top/antenna.tc
 $(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_4_antenna.odb flow/top/global_route.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl flow/top/route_prepare.tcl flow/top/spare_keepouts.tcl \
 	flow/common/layer_rc.tcl $(TOP_BACK)
-$(TOP_BUILD)/stamps/low_nets.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/low_nets.tcl flow/top/low_nets_select.tcl flow/top/high_wiring.tcl flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/common/layer_rc.tcl $(TOP_BACK)
+$(TOP_BUILD)/stamps/low_nets.sha: $(TOP_BUILD)/5_4_eco.odb flow/top/low_nets.tcl flow/top/low_nets_select.tcl flow/top/tile_pins_select.tcl flow/top/high_wiring.tcl flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_route_apply.tcl flow/top/eco_def.py flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/eco2.sha: $(TOP_BUILD)/5_3_eco.odb flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/layer_rc.tcl $(TOP_BACK)
 $(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/5_5_low_nets.odb flow/top/final.tcl flow/top/spare_report.tcl flow/top/spare_keepouts.tcl \

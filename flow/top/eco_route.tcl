@@ -26,8 +26,13 @@ puts "eco route: [llength $routed_nets] nets to route"
 
 # Layers and guides, as in the global route stage
 # The patch stays below Metal5, so that Via4 and Metal5 keep revision A's
-# masks along with the top metals.
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+# masks along with the top metals. ECO_TOP_LAYER lowers the top layer
+# further for nets that must join their diodes below it.
+set top_layer Metal4
+if {[info exists ::env(ECO_TOP_LAYER)]} {
+    set top_layer $::env(ECO_TOP_LAYER)
+}
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15

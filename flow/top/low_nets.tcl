@@ -1,4 +1,5 @@
-# bsc_top nets that revision B's patch reads, routed again below Via4
+# bsc_top nets that revision B's patch reads, routed again below Via4, and
+# nets into tile pins routed again to join their diodes on Metal3
 #
 # Revision B wires its patch on Metal2 to Metal4 with Via4 and above frozen,
 # and a net that gains a load in the patch is routed again on those layers,
@@ -17,14 +18,38 @@ source flow/common/reports.tcl
 source flow/top/high_wiring.tcl
 
 exec openroad -threads [thread_count] -no_init -no_splash -exit flow/top/low_nets_select.tcl >@ stdout 2>@ stderr
+set routed $build/5_4_eco.odb
 if {[file size $build/low_nets/nets.txt]} {
     file delete -force $build/low_nets/route
     exec flow/top/eco_route.sh $build/5_4_eco.odb $build/low_nets/5_4_eco.def $build/low_nets/nets.txt \
         $build/low_nets/route >@ stdout 2>@ stderr
-    read_db $build/low_nets/route/eco_route.odb
-} else {
-    read_db $build/5_4_eco.odb
+    set routed $build/low_nets/route/eco_route.odb
 }
+
+# Tile inputs joined to their diodes on Metal3 or below
+# A net into a tile pin whose Metal3 joins no diode or driver there (the
+# router had joined the boundary diode through Metal4) is routed again on
+# Metal2 and Metal3 alone by the same held route, so that its diode joins
+# the pin on the pin's own layer. The selection then runs again on the
+# result and must find none.
+proc tile_pins_select {odb folder} {
+    set ::env(TILE_PINS_ODB) $odb
+    set ::env(TILE_PINS_FOLDER) $folder
+    exec openroad -threads [thread_count] -no_init -no_splash -exit flow/top/tile_pins_select.tcl >@ stdout 2>@ stderr
+    return [expr {[file size $folder/nets.txt] > 0}]
+}
+if {[tile_pins_select $routed $build/low_nets/tile_pins]} {
+    file delete -force $build/low_nets/tile_pins/route
+    set ::env(ECO_TOP_LAYER) Metal3
+    exec flow/top/eco_route.sh $routed $build/low_nets/tile_pins/tile_pins.def $build/low_nets/tile_pins/nets.txt \
+        $build/low_nets/tile_pins/route >@ stdout 2>@ stderr
+    unset ::env(ECO_TOP_LAYER)
+    set routed $build/low_nets/tile_pins/route/eco_route.odb
+    if {[tile_pins_select $routed $build/low_nets/tile_pins_after]} {
+        error "low nets: tile inputs still join no diode or driver on Metal3, see $build/low_nets/tile_pins_after/nets.txt"
+    }
+}
+read_db $routed
 read_top_corners
 set ::clock_tree_built 1
 read_sdc constraints/bsc_top_func.sdc
