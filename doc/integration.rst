@@ -121,9 +121,16 @@ The largest gate area is 1.4508 um2, at ``core_clk`` and at ``fabric_clk``
 inside the block, so the figures cover the gates and drivers alone.
 
 The tile's abstract carries the same figures. The top is built against it,
-so the top's antenna check reads them at the tile inputs, and the top places
-a diode on a net into a tile pin only where its antenna repair needs one
-(348 of its 638 diodes).
+so the top's antenna check reads them at the tile inputs. Neither abstract
+gives the wire behind a pin, and the tile's own wire behind an input adds
+up to 145 of the ratio on Metal3 (behind ``temperature[6]``). The top therefore places a diode beside
+every tile input and SRAM input and beside every gate that a tile output
+drives (2,843 diodes in all, 1,492 of them on nets into tile pins), and the
+GDS is checked with the wire of the tiles and SRAMs included (section Fill
+and density). The chip must treat the block's own abstract the same way: a
+chip wire into a block input adds to the gates behind it on the pin's
+layer, which the figures above do not cover, so each such net needs a
+diode beside the pin that joins it on the pin's layer or below.
 
 The slow Liberty view gives each port group at most the pin capacitance
 below.
@@ -135,33 +142,33 @@ below.
    * - ports
      - largest pin capacitance, slow corner
    * - ``pkt_data``
-     - 5.0 fF (``pkt_data[63]``)
+     - 5.1 fF (``pkt_data[63]``)
    * - ``pkt_valid``
-     - 4.2 fF
+     - 4.4 fF
    * - ``pkt_ready``
-     - 3.3 fF
+     - 2.6 fF
    * - ``refresh_strobe``
-     - 4.8 fF
+     - 4.7 fF
    * - ``code_data``
-     - 8.5 fF (``code_data[149]``)
+     - 9.1 fF (``code_data[149]``)
    * - ``code_index``
-     - 7.3 fF (``code_index[2]``)
+     - 4.5 fF (``code_index[2]``)
    * - ``code_valid``
      - 1.3 fF
    * - ``scan_in``
-     - 3.7 fF (``scan_in[6]``)
+     - 3.8 fF (``scan_in[5]``)
    * - ``scan_out``
-     - 1.4 fF (``scan_out[3]``)
+     - 1.4 fF (``scan_out[0]``)
    * - ``scan_en``
-     - 8.9 fF
+     - 9.2 fF
    * - ``test_mode``
      - 3.3 fF
    * - ``core_clk``
-     - 18.4 fF
+     - 20.4 fF
    * - ``fabric_clk``
-     - 108.7 fF
+     - 105.4 fF
    * - ``core_rst_n``
-     - 3.4 fF
+     - 3.8 fF
    * - ``fabric_rst_n``
      - 3.2 fF
 
@@ -291,11 +298,15 @@ design with over 10,000 cells leaves the additional rules out.
 
 Both whole runs ran 862 KLayout rules with no marker. Inside the top's run
 the tiles and the SRAMs are black boxes, the tile being checked in its own
-run and the SRAM being the kit's. The kit's KLayout antenna deck
-(``rule_decks/antenna.drc``) was not run on either level, whose antennas
-were checked with the technology LEF's rules instead. The chip's own runs
-of the density deck, the additional rules and any other optional deck
-that it requires cover the block as well.
+run and the SRAM being the kit's. The sign-off's antenna check reads the
+technology LEF's rules on the top's own wires. The project's own check runs
+the kit's KLayout antenna deck (``rule_decks/antenna.drc``) on the GDS of
+the tile and of both top revisions, with every metal and gate of the tiles
+and SRAMs, and counts a diode or driver only from the layer that joins it,
+which is stricter than the kit's deck. It finds no gate at or over a ratio
+on any of the three. The chip's own runs of the density deck, the
+additional rules and any other optional deck that it requires cover the
+block as well.
 
 
 Clocks
@@ -345,40 +356,40 @@ them.
      - Liberty clock tree path
    * - ``core_clk``
      - slow
-     - 0.054 ns
-     - 3.409 ns
-     - 3.192 to 3.585 ns
-     - 2.334 to 3.614 ns
+     - 0.056 ns
+     - 3.459 ns
+     - 3.289 to 3.595 ns
+     - 2.372 to 3.628 ns
    * - ``core_clk``
      - typical
-     - 0.035 ns
-     - 2.129 ns
-     - 1.997 to 2.221 ns
-     - 1.452 to 2.276 ns
+     - 0.036 ns
+     - 2.174 ns
+     - 2.038 to 2.266 ns
+     - 1.494 to 2.343 ns
    * - ``core_clk``
      - fast
      - 0.024 ns
-     - 1.416 ns
-     - 1.329 to 1.464 ns
-     - 0.962 to 1.491 ns
+     - 1.452 ns
+     - 1.355 to 1.529 ns
+     - 1.005 to 1.567 ns
    * - ``fabric_clk``
      - slow
-     - 0.186 ns
-     - 1.126 ns
-     - 1.087 to 1.166 ns
-     - 1.052 to 1.166 ns
+     - 0.181 ns
+     - 1.121 ns
+     - 1.088 to 1.156 ns
+     - 1.052 to 1.156 ns
    * - ``fabric_clk``
      - typical
-     - 0.112 ns
-     - 0.705 ns
-     - 0.681 to 0.728 ns
-     - 0.668 to 0.728 ns
+     - 0.109 ns
+     - 0.702 ns
+     - 0.678 to 0.722 ns
+     - 0.667 to 0.722 ns
    * - ``fabric_clk``
      - fast
-     - 0.066 ns
-     - 0.461 ns
-     - 0.450 to 0.472 ns
-     - 0.437 to 0.472 ns
+     - 0.064 ns
+     - 0.459 ns
+     - 0.449 to 0.469 ns
+     - 0.435 to 0.469 ns
 
 The transition is what an ``sg13g2_buf_4`` gives at each clock pin, which is
 the driver that the block was signed off with. The Liberty arcs were written
@@ -389,18 +400,17 @@ minimum arcs to the latest of the maximum arcs, over rise and fall.
 
 Each arc is the latency to the earliest or latest sink, and a sink inside a
 tile counts with the tile's own clock-tree arc. For example, the rising
-maximum arc of ``core_clk`` at the typical corner is 2.221 ns, the latest
-of the top's own registers, which arrive later than any register inside
-the tiles. ``write_timing_model`` alone
+maximum arc of ``core_clk`` at the typical corner is 2.269 ns, 3 ps after
+the latest of the top's own registers (2.266 ns). ``write_timing_model`` alone
 stops at the tile's clock pin, so the views write the clock-tree arcs again
 from the sinks.
 
-At the typical corner the pin capacitance is 19.3 fF on ``core_clk`` and
-99.9 fF on ``fabric_clk``, and at the fast corner 20.2 and 83.5 fF (the slow
+At the typical corner the pin capacitance is 21.0 fF on ``core_clk`` and
+96.9 fF on ``fabric_clk``, and at the fast corner 21.6 and 81.2 fF (the slow
 figures are in section Outline and pins). In the final database the
 ``core_clk`` pin drives a single ``sg13g2_buf_16``, the root of the trunk,
-over 2.2 fF of wire, and the ``fabric_clk`` pin drives two ``sg13g2_buf_8``
-over 92.3 fF of wire (slow corner extraction). That load is why the same
+over 4.2 fF of wire, and the ``fabric_clk`` pin drives two ``sg13g2_buf_8``
+over 89.1 fF of wire (slow corner extraction). That load is why the same
 driver gives ``fabric_clk`` the slower edge.
 
 The port budgets count from the mean insertion at the block's registers. The
@@ -851,6 +861,53 @@ the routed database against those sites (``make tile-final-bitslice``, into
 same in releases 1.0 and 1.1, all 774 registers lie on their sites
 (0.000 um at most, against 95% within 2 um and none beyond 10 um).
 
+
+Changes in the layout with diodes at the tile and SRAM edges
+------------------------------------------------------------
+
+The layout of commit 02c6722 broke the kit's antenna ratio in the GDS on
+nets into tile inputs (up to 293 against 200 on Metal3), because the top's
+antenna check does not see the wire behind a pin of an abstract. Revision
+A is laid out again with a diode beside every tile input, every gate that a
+tile output drives and every SRAM input with a logic driver (top flow of
+commit acd3bb8), and revision B is made again on it by the same
+metal-only ECO. The RTL, the tile, the ports, the latency, the outline,
+the pins and the supply straps are unchanged.
+
+.. list-table:: View changes against the layout of commit 02c6722 (views of commit 6508236)
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - view
+     - level
+     - change and reason
+   * - all
+     - tile
+     - Unchanged, the same layout.
+   * - LEF
+     - top, both revisions
+     - Same outline, obstructions and pins. The gate areas of
+       ``scan_in[2]`` and ``scan_in[6]`` are 0.1807 um2 (were 0.2132).
+   * - Liberty
+     - top, revision A
+     - 1,752 of 1,790 tables of the slow view move. The ``core_clk``
+       clock-tree arcs at the slow corner run from 2.372 to 3.595 ns. The
+       register of ``code_data[249]`` also drives the scan input of the
+       next register of its chain, in lane 3's feeder across the die, and
+       that wire is no longer buffered, so its clock-to-output arc is up to
+       1.34 ns longer (slow corner). The other ``code_data`` arcs move by
+       up to 0.43 ns, and the setup arcs of ``scan_in[2]`` and
+       ``scan_in[3]`` by up to 0.74 ns.
+   * - Liberty
+     - top, revision B
+     - Equal to revision A's in outline and pins; its ``core_clk`` maximum
+       clock-tree arc at the slow corner is 3.600 ns (3.595 ns in revision
+       A).
+
+The power at the typical corner is 78.09 mW for revision A and 78.10 mW
+for revision B (78.07 and 78.08 mW before the diodes), with the tiles at
+10.51 mW each as before. The diodes add 2,205 cells and the fanout
+buffers 212, so the top's routed utilization is 44.8%.
 
 Changes in the layout with the repaired packet FIFO
 ---------------------------------------------------

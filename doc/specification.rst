@@ -992,9 +992,11 @@ the router joins it to the pin on Metal3 or below. The ``low_nets`` stage
 therefore reads the top's antenna check for every net into a tile input,
 and a net whose Metal3 at a tile pin joins no diode or driver and is over
 100 of the ratio there is routed again on Metal2 and Metal3 alone, by the
-same held route as revision B's ECO. The 100 leaves room for the tile's
-own wire behind an input, which reaches 90 on Metal3 (the kit's deck on
-the tile's GDS). The stage stops if such a net remains.
+same held route as revision B's ECO, and the stage stops if such a net
+remains. The tile's own wire behind an input adds under 100 on Metal3 for
+all but four inputs, and up to 145 behind ``temperature[6]`` (the kit's
+deck on the tile's GDS, run by hand), so the bound of 100 does not cover
+every pin. The GDS check below has the last word.
 
 The GDS of each level is checked against the kit's antenna deck, changed
 so that a diode or driver counts only from the layer that joins it (the

@@ -507,6 +507,69 @@ estimates until those views come from the routed tile.
      - n/a
      - 0
      - unchanged
+   * - :doc:`boundary_diodes`, tile rebuilt from an empty build
+     - 8ad92f8
+     - tile flow of commit 6ae388d again; whole sign-off SIGNOFF PASS, 29 passed, 10.513 mW; antennas of the GDS (own check) none over
+     - +0.275
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - unchanged
+   * - :doc:`boundary_diodes`, layout of commit 02c6722 rebuilt from its commit
+     - 02c6722
+     - to GDS, routed ECO 4 cells as recorded; antennas of the GDS (own check) FAIL, 58 gates over 200, worst 293.3 on Metal3 at tile 2's ``seed[93]``; not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - routed 43.2%
+   * - :doc:`boundary_diodes`, top revision A with diodes at the tile and SRAM edges
+     - 8ad92f8
+     - from an empty build, 2,608 diodes and 212 fanout buffers before global route, setup +0.109 ns after its repair, routed ECO 6 cells; antennas of the GDS FAIL, 2 gates at 224.6 on Metal3 (tile 2's ``col_inc[57]``); its sign-off was stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - routed 44.8%
+   * - :doc:`boundary_diodes`, top revision B on that revision A
+     - 8ad92f8
+     - first mapping shorted on ``spare_south_2_or2_1_0``, second over the antenna ratio on a 967 um net, and the ECO script then stopped; not signed off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - unchanged
+   * - :doc:`boundary_diodes`, diodes beside the gates of the tile's inputs (trial patch, not kept)
+     - 99c37ff
+     - 291 diodes legalized; the tile's global route overflowed by 122 edges (90 on Metal3 beside the west pins) and stopped
+     - n/a
+     - n/a
+     - n/a
+     - 122
+     - n/a
+     - n/a
+   * - :doc:`boundary_diodes`, top revision A, tile pins joined on Metal3
+     - acd3bb8
+     - ``low_nets`` on: 1 net routed again on Metal2 and Metal3; antennas of the GDS none over; whole sign-off with ``--record``: SIGNOFF OPEN, 30 passed, die-area goal open; 78.092 mW; flat spread 0.321 ns; 2 of 320 spares covered
+     - +0.209
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - routed 44.8%
+   * - :doc:`boundary_diodes`, top revision B on that revision A
+     - acd3bb8
+     - 12 spares, 31 nets at the fourth mapping; antennas of the GDS none over; whole sign-off with ``--record``: SIGNOFF OPEN, 31 passed, ``frozen`` passed (31 nets rerouted, no cell added, moved, resized or removed), die-area goal open; 78.097 mW
+     - +0.209
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - unchanged
 
 The clean ``make signoff`` of commit e5e648d ran in a fresh clone with an
 empty ``build/`` in 1 h 33 min at 8 threads. It rebuilt both layouts

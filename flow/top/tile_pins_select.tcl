@@ -27,9 +27,9 @@ foreach tile [instances_of bsc_tile] {
 # The checker's report of one net gives, for each pin and layer, the
 # cumulative ratio of the top's metal and the ratio that applies, 200
 # where no diffusion joins the pin on that layer. A pin is taken where the
-# top's ratio is over 100 there, because the tile's own wire behind an
-# input adds up to 90 on Metal3 (the kit's deck on the tile's GDS, input
-# buffers at its west edge).
+# top's ratio is over 100 there. The tile's own wire behind most inputs
+# adds under 100 on Metal3, but up to 145 behind temperature[6], so this
+# bound does not cover every pin, and the GDS check has the last word.
 set limit 100.0
 set report $folder/net_antenna.rpt
 set unprotected {}

@@ -11,19 +11,27 @@ feeders, and the output aligner.
 
 ![bsc_top routed](runs/top_route.png)
 
-The design on main is release 1.3 with one fault repaired. In release 1.3
+The design on main is release 1.3 with two faults repaired. In release 1.3
 the packet FIFO cleared its words with the fabric reset while the core side
 still read them, so a command with fields that the host never sent could
 execute, and a word transferred just after `fabric_rst_n` fell could still
 execute. The FIFO's words now have no reset, and its core side stops on a
 synchronizer of the `fabric_rst_n` pin itself
 ([interface](doc/interface.rst), section Resets;
-[record](runs/fifo_reset.rst)). Revision A of the top is laid out again
-with the repair by the flow of commit faa9ecf, from an empty `build/`, and
-revision B is made again on it by the same metal-only ECO. The tile is
-unchanged. The figures below come from the whole `--record` runs of that
-build (commit 6508236). No clean `make signoff` of this state has been
-run, so it is not a declared release.
+[record](runs/fifo_reset.rst)). The layout with that repair broke the
+kit's antenna ratio in the GDS on nets into tile inputs (up to 293 against
+200), where the top's wire adds to the tile's own wire behind a pin, which
+no abstract shows. The top now places a diode beside every tile input,
+every gate that a tile output drives and every SRAM input with a logic
+driver, routes a net into a tile pin again on Metal2 and Metal3 where its
+diode joins the pin only above Metal3, and an own check reads the
+antennas of each GDS with the wire of the tiles and SRAMs
+([record](runs/boundary_diodes.rst)). Revision A of the top is laid out
+again by the flow of commit acd3bb8, from an empty `build/`, and revision
+B is made again on it by the same metal-only ECO. The tile is unchanged.
+The figures below come from the whole `--record` runs of that build
+(commits 5ba7455 and f800955). No clean `make signoff` of this state has
+been run, so it is not a declared release.
 
 Release 1.3 is the design of commit 1e231bd, declared from one clean
 `make signoff` (0 of 11 steps failed, 2 h 29 min at 8 threads,
@@ -46,23 +54,39 @@ gives SIGNOFF PASS, 29 passed, as its `--release` run did for release 1.3
 ([release runs](runs/excerpts/release_1_3.txt)). Each top revision passes
 every check but one goal, the die area, so its whole run reads SIGNOFF OPEN
 (revision A 30 passed, revision B 31 passed;
-[revision A](runs/excerpts/top_signoff_fifo.txt),
-[revision B](runs/excerpts/revb_signoff_fifo.txt), `--record` runs).
+[revision A](runs/excerpts/top_signoff_diodes.txt),
+[revision B](runs/excerpts/revb_signoff_diodes.txt), `--record` runs).
 Revision B's run includes the `frozen` check against revision A's routed
-database: no cell added, moved, resized or removed, 27 nets rerouted, which
+database: no cell added, moved, resized or removed, 31 nets rerouted, which
 are exactly the nets whose pins the ECO changed, none of them a clock net,
 and Via4 to TopMetal2 unchanged. The project's own spare access check fails
-on one spare flip-flop. The open items are:
+on two spare flip-flops. The open items are:
 
 | item | measured | target | cause |
 |---|---|---|---|
 | top die area | 2,901,471 um2 (2,693.28 x 1,077.30 um) | at most 2,800,000 um2 | two outlines within the goal overflowed at placement (10,806 and 5,691 edges); the spine and the south strip need about 210 um and 145 um beside the fixed SRAM block, and the area-recovery budget shows no lever that closes it ([outline record](runs/top_outline.rst)) |
 | top utilization | 43.2% routed with the spares, 36.9% placed | 52% (41.6% placed) | the same outline |
 | tile power | 10.513 mW | at most 10.15 mW | three levers run: clock leaves and power recovery are kept; a shallow tree trial read 9.863 mW but its slow insertion (1.059 to 1.161 ns), earliest register (-0.045 ns) and utilization (56.5%) miss their limits, and taking it needs a narrower tile and a new top layout ([power recovery record](runs/power_recovery.rst)) |
-| spare pins reachable (own check) | 1 of 320 spares with a covered pin | none | the Q output of the spare flip-flop `spare_spine_4_dff`, which its scan net reaches while other nets' Metal2 covers every track over it; the route keeps a track over each spare gate's output but not over the flip-flops, which the ECO mapping does not use ([record](runs/fifo_reset.rst)) |
+| spare pins reachable (own check) | 2 of 320 spares with a covered pin | none | the Q outputs of the spare flip-flops `spare_south_3_dff` and `spare_spine_4_dff`, which their scan nets reach while other nets' Metal2 covers every track over them; the route keeps a track over each spare gate's output but not over the flip-flops, which the ECO mapping does not use ([record](runs/fifo_reset.rst)) |
 
 ### Changes since release 1.3
 
+- Top antenna stage: a diode beside each of the 1,124 tile inputs, each of
+  the 356 gates that tile outputs drive and each of the 1,128 SRAM inputs
+  with a logic driver, legalized with every other cell locked; the 111
+  nets that the diodes take over 8 loads are split behind 212 buffers,
+  each diode staying with its pin. The `low_nets` stage routes a net into
+  a tile input again on Metal2 and Metal3 where its Metal3 at the pin joins
+  no diode or driver and reads over 100 in the top's antenna check (one
+  net on this layout).
+- Own check `antenna_gds` (`make own-checks`, about ten minutes on a top
+  GDS): the kit's antenna deck on the GDS of the tile and of both top
+  revisions, with every metal and gate of the tiles and SRAMs, a diode or
+  driver counting only from the layer that joins it. It fails on the
+  layout of commit 02c6722 (58 gates over 200) and on a drawn input whose
+  diode joins only through Metal3, which the kit's own deck passes.
+- Revision B's ECO sets aside a spare whose input stays over the antenna
+  ratio and maps the patch again, as it did for a router short.
 - Packet FIFO: the entry words have no reset, the core side stops its pops
   on a synchronizer of the `fabric_rst_n` pin, and its read pointer clears
   only on the synchronized fabric reset, so the decoder never takes a
@@ -81,8 +105,10 @@ on one spare flip-flop. The open items are:
   revision B's ABORT decode below Via4 by the held route, because the ECO
   must route a net again when it adds a load to it; on the first layout
   with the repair, `armed` ran on Metal5 and revision B's `frozen` failed.
-- Revision A laid out again: routed ECO 4 cells, revision B 10 spares and
-  27 nets ([record](runs/fifo_reset.rst)).
+- Revision A laid out again with the FIFO repair: routed ECO 4 cells,
+  revision B 10 spares and 27 nets ([record](runs/fifo_reset.rst)); and
+  again with the diodes: routed ECO 6 cells, revision B 12 spares and 31
+  nets ([record](runs/boundary_diodes.rst)).
 
 ### Changes in release 1.3, since release 1.2
 
@@ -144,33 +170,37 @@ The release columns come from the breakdown stage on the release runs of
 release 1.2's clean build (commit 48dbd69) and on the whole `--record` runs
 of release 1.3's main build (top flow of commit d8b8a22). The last column
 is the block laid out again with the repaired packet FIFO (top flow of
-commit faa9ecf, `--record` runs of commit 6508236). The typical corner and
-each level's own bench workload are the sign-off power check's.
+commit faa9ecf, `--record` runs of commit 6508236), and the one before the
+target column the design on main, laid out again with the diodes at the
+tile and SRAM edges (top flow of commit acd3bb8, `--record` runs of commits
+5ba7455 and f800955). The typical corner and each level's own bench
+workload are the sign-off power check's.
 
-| level and group, typical corner | release 1.2 | release 1.3 | repaired FIFO | target |
-|---|---|---|---|---|
-| tile, total | 11.280 mW | 10.513 mW | 10.513 mW | at most 10.15 mW (missed) |
-| tile, clock tree buffers | 2.531 mW | 1.836 mW | 1.836 mW | |
-| tile, flip-flop clock pins | 2.846 mW | 2.824 mW | 2.824 mW | |
-| tile, registers' data and outputs | 3.416 mW | 3.413 mW | 3.413 mW | |
-| tile, combinational logic | 2.461 mW | 2.414 mW | 2.414 mW | |
-| block, total | 91.470 mW | 77.782 mW | 78.072 mW | at most 84.2 mW (met) |
-| block, clock tree buffers and gates | 13.898 mW | 9.316 mW | 9.306 mW | |
-| block, flip-flop clock pins | 7.367 mW | 6.170 mW | 6.179 mW | |
-| block, registers and combinational logic | 9.415 mW | 8.730 mW | 9.020 mW | |
-| block, SRAM access on `A_CLK` | 10.891 mW | 10.891 mW | 10.891 mW | stated |
-| block, SRAM input pins | 4.779 mW | 0.625 mW | 0.625 mW | |
-| block, four tiles at their own run's power | 45.121 mW | 42.050 mW | 42.050 mW | |
+| level and group, typical corner | release 1.2 | release 1.3 | repaired FIFO | edge diodes | target |
+|---|---|---|---|---|---|
+| tile, total | 11.280 mW | 10.513 mW | 10.513 mW | 10.513 mW | at most 10.15 mW (missed) |
+| tile, clock tree buffers | 2.531 mW | 1.836 mW | 1.836 mW | 1.836 mW | |
+| tile, flip-flop clock pins | 2.846 mW | 2.824 mW | 2.824 mW | 2.824 mW | |
+| tile, registers' data and outputs | 3.416 mW | 3.413 mW | 3.413 mW | 3.413 mW | |
+| tile, combinational logic | 2.461 mW | 2.414 mW | 2.414 mW | 2.414 mW | |
+| block, total | 91.470 mW | 77.782 mW | 78.072 mW | 78.092 mW | at most 84.2 mW (met) |
+| block, clock tree buffers and gates | 13.898 mW | 9.316 mW | 9.306 mW | 9.339 mW | |
+| block, flip-flop clock pins | 7.367 mW | 6.170 mW | 6.179 mW | 6.178 mW | |
+| block, registers and combinational logic | 9.415 mW | 8.730 mW | 9.020 mW | 9.007 mW | |
+| block, SRAM access on `A_CLK` | 10.891 mW | 10.891 mW | 10.891 mW | 10.891 mW | stated |
+| block, SRAM input pins | 4.779 mW | 0.625 mW | 0.625 mW | 0.626 mW | |
+| block, four tiles at their own run's power | 45.121 mW | 42.050 mW | 42.050 mW | 42.050 mW | |
 
-Revision B draws 78.076 mW. The [power recovery record](runs/power_recovery.rst)
+Revision B draws 78.097 mW on main (78.076 mW with the repaired FIFO). The [power recovery record](runs/power_recovery.rst)
 gives the levers and trials of release 1.3.
 
 ## Targets
 
 This table is of the design on main, release 1.3 with the repaired packet
-FIFO. Every top figure comes from the whole `--record` runs of the main
-build at commit 6508236 (top flow of commit faa9ecf, laid out from an empty
-`build/`) or from the own checks on that build, and every tile figure from
+FIFO and the diodes at the tile and SRAM edges. Every top figure comes from
+the whole `--record` runs of the main build at commits 5ba7455 (revision A)
+and f800955 (revision B), top flow of commit acd3bb8 laid out from an empty
+`build/`, or from the own checks on that build, and every tile figure from
 the tile's whole run on the same build, which equals its record of commit
 0b2988b, unless the row names another run. The [runs table](runs/runs.rst)
 lists them. "Sign-off" is that level's whole `signoff run`; revision A and
@@ -192,26 +222,27 @@ B are the top's two revisions.
 | bit-sliced registers within 2 um of site | at least 95% | 100% (774 registers) | tile bit-slice report on the routed tile (main build of the tile flow of commit 6ae388d, [excerpt](runs/excerpts/tile_bitslice.txt)) |
 | largest register distance from site | at most 10 um | 0.000 um | tile bit-slice report |
 | top sign-off, every check | SIGNOFF PASS | A: SIGNOFF OPEN, 30 passed; B: SIGNOFF OPEN, 31 passed, `frozen` included; die-area goal open in both | top sign-off of each revision |
-| top setup, slow corner, 5% OCV | slack >= 0 | A +0.178 ns, B +0.184 ns (+1.530 ns through the patch) | top sign-off; revision B's final stage |
-| top hold, every mode and corner | slack >= 0 | A +0.038 ns, B +0.038 ns (fast) | top sign-off |
+| top setup, slow corner, 5% OCV | slack >= 0 | A +0.209 ns, B +0.209 ns (+1.542 ns through the patch) | top sign-off; revision B's final stage |
+| top hold, every mode and corner | slack >= 0 | A +0.036 ns, B +0.036 ns (fast) | top sign-off |
 | top slew, capacitance and fanout limits | none over | none over, every corner, both revisions | top sign-off |
-| top routed ECO | about ten cells | 4 cells: 2 drivers sized, 1 drive buffer, 1 fanout buffer for a net over 8 loads with its diodes (and 1 diode from the ECO's own antenna round) | top ECO rounds ([record](runs/fifo_reset.rst)) |
-| top antennas, tile pins included | none | 0, both revisions | top sign-off |
+| top routed ECO | about ten cells | 6 cells: 1 driver sized, 2 drive buffers, 2 fanout buffers for nets over 8 loads with their diodes, 1 hold buffer (and the diodes of the ECO's own antenna round) | top ECO rounds ([record](runs/boundary_diodes.rst)) |
+| top antennas, technology LEF rules on the top's wires, tile pins included | none | 0, both revisions | top sign-off |
+| antennas of the GDS, with the wire of the tiles and SRAMs, a diode counted from the layer that joins it | none at or over the kit's ratio | none: tile, revision A and revision B (58 gates over 200 on the layout of commit 02c6722) | own check (antenna GDS) |
 | top router violations | 0 | 0 | top route, both ECO rounds, `low_nets` and revision B's ECO route |
 | top DRC, LVS, routing, grid | clean | 0 markers, pass, pass, pass, both revisions | top sign-off |
-| top static IR drop | at most 2% (of 3%) | 0.256%, both revisions | top sign-off |
-| top power, sustained workload | at most 84.2 mW | A 78.072 mW, B 78.076 mW for the whole block, tiles and SRAMs included, SRAM access on `A_CLK` 10.891 mW (typical corner) | top sign-off, breakdown stage |
+| top static IR drop | at most 2% (of 3%) | 0.258% (A), 0.258% (B) | top sign-off |
+| top power, sustained workload | at most 84.2 mW | A 78.092 mW, B 78.097 mW for the whole block, tiles and SRAMs included, SRAM access on `A_CLK` 10.891 mW (typical corner) | top sign-off, breakdown stage |
 | top die area | at most 2,800,000 um2 | 2,901,471 um2 (open) | top sign-off |
-| spares in the top | about 2% of the cells, every region | 320 (1.97% of 16,277), in all six regions, counted on the routed database | final stage of revision A |
-| spare pins reachable | none covered | 1 of 320 spares with a covered pin, the Q output of a spare flip-flop (pending) | own check (spare access) |
+| spares in the top | about 2% of the cells, every region | 320 (1.95% of 16,415 cells without ties and diodes), in all six regions, counted on the routed database | final stage of revision A |
+| spare pins reachable | none covered | 2 of 320 spares with a covered pin, the Q outputs of two spare flip-flops (pending) | own check (spare access) |
 | spares moved by their own stage | none but the spares | none of the tree stage's cells | spares stage |
 | revision B, cells added, moved, resized | 0 | 0, 0, 0 (and none removed) | revision B sign-off, `frozen` |
-| revision B, nets rerouted | the nets whose pins change, no clock net | 27, the ECO's 27 touched nets, no clock net | revision B sign-off, `frozen`; ECO route check |
-| revision B, spares used and layers changed | listed | 10 spares (8 of cluster `spare_south_5` beside the decoder, `spare_decoder_0_and2_1_0`, `spare_south_2_or2_1_0`); wires on Metal2 to Metal4 with Via1 to Via3; Via4 to TopMetal2 frozen and unchanged | revision B's ECO stage; sign-off, `frozen` |
+| revision B, nets rerouted | the nets whose pins change, no clock net | 31, the ECO's 31 touched nets, no clock net | revision B sign-off, `frozen`; ECO route check |
+| revision B, spares used and layers changed | listed | 12 spares (8 of cluster `spare_south_5` beside the decoder, `spare_south_4_and2_1_0`, `spare_south_4_buf_4_0`, `spare_south_3_or2_1_0`, `spare_south_3_buf_4_0`), at the fourth mapping; wires on Metal2 to Metal4 with Via1 to Via3; Via4 to TopMetal2 frozen and unchanged | revision B's ECO stage; sign-off, `frozen` |
 | revision B bench on revision B, on revision A | passes, fails | 12 of 12 runs pass; the three ABORT tests fail on revision A's RTL | revision B sign-off, bench; `tests/cases/revb_bench_on_revision_a.sh` |
 | revision A bench, unchanged | passes | 12 of 12 runs | revision A sign-off, bench |
 | outline | about 2.5:1 | 2.500:1, 2,693.28 x 1,077.30 um | floorplan check, final |
-| top utilization | 52% | 43.2% routed, 36.9% placed (open) | floorplan check, final and placed |
+| top utilization | 52% | 44.8% routed, 36.9% placed (open) | floorplan check, final and placed |
 | channels between tiles | at most 30 um | 18.90 um | floorplan check, final |
 | pin edges | packets west, codes east, test south | met | floorplan check, final |
 | first code after strobe | at most 14 cycles | 12 | top sign-off, bench |
@@ -219,15 +250,15 @@ B are the top's two revisions.
 | every code at its fixed cycle, all four tiles, final netlists | pass | pass, on the final netlists, both revisions | top sign-off, gate simulation |
 | mutants, top bench | 26 of 30, 70% of control | 100% and 100% of control, both revisions | top sign-off |
 | coverage | 90% lines and branches | 100%, 100%, both revisions | top sign-off |
-| flat timing, both levels linked | slack >= 0 | setup A +0.178 ns, B +0.184 ns, hold +0.041 ns, both modes and corners | own check |
-| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.412 ns (A) and 0.421 ns (B), -0.008 ns (A) and -0.010 ns (B) (slow) | own check |
-| flat latest clock arrival | at most 4.0 ns | 3.788 ns (A), 3.797 ns (B) (slow) | own check |
-| scan shift, every chain, final netlists | pass | pass, both revisions (8 top chains, 1,020 flip-flops in each core chain with the 20 spare flip-flops; tile chain, 778) | own check |
+| flat timing, both levels linked | slack >= 0 | setup +0.202 ns (A and B), hold A +0.038 ns, B +0.036 ns, both modes and corners | own check |
+| flat clock spread and level offset | at most 0.52 ns, 0.10 ns | 0.321 ns (A) and 0.326 ns (B), +0.016 ns (A) and +0.014 ns (B) (slow) | own check |
+| flat latest clock arrival | at most 4.0 ns | 3.801 ns (A), 3.806 ns (B) (slow) | own check |
+| scan shift, every chain, final netlists | pass | pass, both revisions (8 top chains: tiles 778 each, core chains 4 to 6 of 1,021, 1,021 and 1,020 flip-flops with the 20 spare flip-flops, fabric chain 536; tile chain, 778) | own check |
 | no unknown control output after reset | pass | pass | own check (xcheck) |
 | SRAM inputs held while a half is idle | pass | pass | own check (feeder idle pins) |
 | fabric reset: no word taken half cleared, repeated or invented, no word sent after the fall executed | pass | pass, 3 seeds; fails on four bad inputs | own check (fabric reset) |
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
-| static IR drop, tile plus top | at most 3% | 0.346% | own check (IR sum) |
+| static IR drop, tile plus top | at most 3% | 0.347% | own check (IR sum) |
 | Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
 | landing check time | about 20 minutes | 9 min 16 s on a clean clone of commit 565ccea with an empty HOME (11 min 35 s on faa9ecf) | `.ci/run` |
 
@@ -243,6 +274,11 @@ Since release 1.3:
 - Revision A laid out again with the repair, and revision B made again on
   it by the metal-only ECO with `frozen` passed, after the inputs of its
   patch were routed below Via4 in revision A.
+- The antennas of the GDS with the wire of the tiles and SRAMs: no gate at
+  or over the kit's ratio in the tile or either top revision, by the own
+  check `antenna_gds`, after diodes at every tile and SRAM input and at
+  every gate that a tile drives (58 gates over 200 on the layout of commit
+  02c6722).
 
 Release 1.3:
 
@@ -301,11 +337,23 @@ Release 1.2:
   [outline record](runs/top_outline.rst) shows no lever that closes either.
 - Spare flip-flops are not kept clear by the route: their outputs drive
   the scan chains, and the ECO mapping does not use them. On this layout
-  one spare flip-flop's Q is covered, so the spare access check fails
-  (`signoff/pending`, key `spare_access`).
+  two spare flip-flops' Q outputs are covered, so the spare access check
+  fails (`signoff/pending`, key `spare_access`).
+- The sign-off's antenna check reads a tile or an SRAM only through its
+  abstract, which gives no wire behind a pin. The own check `antenna_gds`
+  covers the GDS. The top's `low_nets` stage routes a net into a tile pin
+  again where the top's own ratio there is over 100, but the tile's wire
+  behind four inputs reaches 100 to 145 (`temperature[6]`, measured by one
+  run of the deck by hand), so a new route can leave a fault there that
+  only the GDS check shows; a bound for each pin from the tile's own
+  figures was not built.
 - The sign-off mutation run lists one survivor on the locked top bench
   (the FIFO's clear synchronizer stuck at 1 in the pop enable). The locked
   bench cannot change, and the own check `fabric_reset` fails on it.
+  Revision B's run of this build drew another sample and lists a second
+  survivor on revision B's bench, `armed` never reset (survivor 99, a
+  control mutant); the mutants check passes, and the bench has not been
+  changed for it.
 - No clean `make signoff` has been run on this state, and no release run.
 - A touched net that loses a pin and runs on Via4 or above cannot be
   routed again without changing those layers; the mapping reports it, and
