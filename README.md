@@ -260,7 +260,7 @@ B are the top's two revisions.
 | TopMetal2 spacing | 5 um beside lines over 5 um | 0 violations, no line over 5 um | own check |
 | static IR drop, tile plus top | at most 3% | 0.347% | own check (IR sum) |
 | Liberty views against the layout | clock-tree arcs within 3 ps of the clock arrivals, every SDC port, `pg_pin` supplies | pass, 3 views of each revision and of the tile | `make tile-views`, `make views`, `make views-revb` |
-| landing check time | about 20 minutes | 9 min 16 s on a clean clone of commit 565ccea with an empty HOME (11 min 35 s on faa9ecf) | `.ci/run` |
+| landing check time | about 20 minutes | 10 min 5 s on a clean clone of commit 9588f09 with an empty HOME | `.ci/run` |
 
 ## What is closed
 
